@@ -1,0 +1,452 @@
+Atsugi-FMC interface
+====================
+
+Atsugi-FMC takes INT8 activation tiles from the NPU on a 256-bit stream, compresses each
+8x8-pixel tile in four slices of eight channels, and writes the packed tiles to memory over a
+128-bit AXI4 write master. This note gives what is seen at the ports and registers, with every
+format and rule that a testbench needs. The block is ``atsugi_fmc``. The slice partition
+``fmc_slice`` is hardened four times as ``u_slice_0`` to ``u_slice_3``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 0.9375 ns (1.0667 GHz). Clocks everything except the register-port side.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion. Minimum length 16 ``clk`` cycles.
+   * - ``reg_clk``
+     - in
+     - Register-port clock, 10 ns, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register-port reset, active low, asynchronous assertion. Minimum length 4 ``reg_clk``
+       cycles.
+
+Both clocks run during either reset. Each reset is synchronized inside the block (asserted at
+once, released after two edges of its own clock). The SoC applies ``rst_n`` to the activation
+source and to the AXI slave as well, so no tile or burst survives it.
+
+Activation input (west edge)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``act_valid``
+     - in
+     - Beat valid.
+   * - ``act_ready``
+     - out
+     - Beat accepted when ``act_valid`` and ``act_ready`` are high at a rising edge. Driven
+       from a flip-flop.
+   * - ``act_data[255:0]``
+     - in
+     - One pixel of 32 channels. Channel ``c`` is the signed INT8 value in bits
+       ``8c+7:8c``. Lane ``k`` (bits ``64k+63:64k``, channels ``8k`` to ``8k+7``) goes to
+       slice ``k``.
+   * - ``act_last``
+     - in
+     - Marks beat 63 of a tile.
+
+A tile is 64 beats in raster order: beat ``p`` is pixel ``(row p/8, column p mod 8)``. The
+usual valid/ready rules hold. The source may hold ``act_valid`` low at any beat, and such a
+bubble passes through the slices as a bubble. ``act_valid`` and the data must stay stable until
+accepted.
+
+``act_ready`` is low while ``rst_n`` or its synchronized copy is active, and stays low after
+reset until the first accepted commit. At the first beat of every tile it stays low until all of
+these hold:
+
+* a configuration is committed and no commit is in progress;
+* every slice holds a free tile buffer (see ``seq_credit``);
+* fewer than 8 tiles are between admission and the issue of their write addresses;
+* fewer than 256 index entries are unreleased (see ``INDEX_RELEASE``).
+
+Inside an admitted tile ``act_ready`` stays high, except while a short tile is padded.
+
+Framing. The block counts beats 0 to 63 from reset and from each commit.
+
+* ``act_last`` on beat ``j`` below 63: beat ``j`` is taken, then the block adds ``63 - j`` zero
+  pixels with ``act_ready`` low, sets ``STATUS.framing_error`` and starts the next tile at the
+  next beat.
+* ``act_last`` low on beat 63: the tile ends there. The following beats are taken and dropped
+  up to and including the next beat with ``act_last`` high, and ``STATUS.framing_error`` is set.
+  The next beat after that starts a tile.
+
+The slices therefore receive only whole tiles of 64 pixels.
+
+AXI4 write master (east edge)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - Write address handshake.
+   * - ``m_axi_awaddr[39:0]``
+     - out
+     - Burst start address, 16-byte aligned (bits 3:0 are zero).
+   * - ``m_axi_awlen[7:0]``
+     - out
+     - Beats minus one, 0 to 15 (bits 7:4 are zero).
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - Write data handshake.
+   * - ``m_axi_wdata[127:0]``
+     - out
+     - Two 64-bit words of a tile, little-endian.
+   * - ``m_axi_wstrb[15:0]``
+     - out
+     - ``16'hFFFF``, or ``16'h00FF`` on the last beat of a tile with an odd word count.
+   * - ``m_axi_wlast``
+     - out
+     - Last beat of a burst.
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - Write response handshake. ``m_axi_bready`` is high whenever the core is out of reset.
+   * - ``m_axi_bresp[1:0]``
+     - in
+     - Response. Any value other than OKAY counts in ``AXI_ERRORS``.
+
+Signals absent from the port list take the AXI4 defaults: one ID (zero), size 16 bytes,
+incrementing bursts, normal access. Every burst is in order. AW runs ahead of W, and a W beat is
+never sent before the address of its burst has been accepted. At most 16 bursts are
+outstanding (address accepted, response not yet received). ``m_axi_awready`` and
+``m_axi_wready`` are used only as load enables of the output registers, so W can move one beat
+every cycle.
+
+Sequencer sideband (north edge)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``seq_tile_done``
+     - out
+     - One-cycle pulse when the write response of the last burst of a tile is received.
+   * - ``seq_tile_id[7:0]``
+     - out
+     - Tile number modulo 256, valid with ``seq_tile_done``.
+   * - ``seq_credit``
+     - out
+     - One-cycle pulse each time every slice has freed one more tile buffer.
+
+Tiles are numbered from 0 at each accepted commit, in admission order. ``seq_tile_done`` comes
+in tile order. After reset the block holds two free tile buffers in each slice, so the sequencer
+can count: two tiles, plus one for each ``seq_credit``.
+
+Register port (south edge)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request, held high until ``reg_ack`` is seen high.
+   * - ``reg_ack``
+     - out
+     - Acknowledge, from a flip-flop, held high until ``reg_req`` is seen low.
+   * - ``reg_write``
+     - in
+     - 1 for a write.
+   * - ``reg_addr[9:0]``
+     - in
+     - Word address.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is high.
+
+The port is a four-phase handshake on ``reg_clk``. ``reg_write``, ``reg_addr`` and
+``reg_wdata`` are stable from the rise of ``reg_req`` to the rise of ``reg_ack``. A new request
+may rise only after ``reg_ack`` has fallen. Each access crosses to ``clk`` and back, so it takes
+about six ``reg_clk`` cycles, and a commit takes as long as the block needs to empty.
+
+Register map
+------------
+
+Unlisted addresses read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x000`` to ``0x01F``
+     - ``WEIGHT``
+     - RW
+     - Address ``8s + 4g + i``: row ``i`` of the matrix of group ``g`` in slice ``s``. Byte
+       ``j`` (bits ``8j+7:8j``) is the signed weight ``W[s][g][i][j]``.
+   * - ``0x020``
+     - ``BUDGET``
+     - RW
+     - ``[4:0]`` words per slice tile minus one (budget 1 to 32 words).
+   * - ``0x021``
+     - ``STEP_INIT``
+     - RW
+     - ``[4:0]`` step index of the first row after a commit.
+   * - ``0x022``
+     - ``BASE_LO``
+     - RW
+     - ``[31:4]`` bits 31:4 of the layer base address; ``[3:0]`` read as zero.
+   * - ``0x023``
+     - ``BASE_HI``
+     - RW
+     - ``[7:0]`` bits 39:32 of the layer base address.
+   * - ``0x024``
+     - ``COMMIT``
+     - W
+     - Any write starts a commit. Reads as zero.
+   * - ``0x025``
+     - ``STATUS``
+     - R, W1C
+     - ``[0]`` configured, ``[1]`` configuration incomplete, ``[2]`` commit refused (W1C),
+       ``[3]`` framing error (W1C), ``[4]`` block empty.
+   * - ``0x026``
+     - ``AXI_ERRORS``
+     - R, W clears
+     - ``[15:0]`` count of error responses, saturating.
+   * - ``0x027``
+     - ``TILE_COUNT``
+     - R
+     - ``[15:0]`` tiles admitted since the last commit, wrapping.
+   * - ``0x028``
+     - ``INDEX_RELEASE``
+     - RW
+     - Write ``[8:0]``: release that many index entries, oldest first. Read ``[8:0]``: number
+       of unreleased entries.
+   * - ``0x100`` to ``0x1FF``
+     - ``INDEX``
+     - R
+     - Entry of tile ``n`` at ``0x100 + (n mod 256)``: ``[23:0]`` tile offset, ``[31:24]``
+       tile length in 64-bit words.
+
+The configuration registers (``WEIGHT``, ``BUDGET``, ``STEP_INIT``, ``BASE_LO``, ``BASE_HI``)
+are shadows. They take effect only at an accepted commit. All of them reset to zero.
+
+``STATUS.configured`` is set by an accepted commit and cleared by ``rst_n``.
+``STATUS.configuration incomplete`` is set by ``rst_n`` and stays set until each of the 36
+configuration registers has been written since then. ``STATUS.block empty`` is high when no
+admitted tile is in the block and no burst is outstanding.
+
+Commit
+------
+
+A write to ``COMMIT`` is acknowledged only when the commit has finished.
+
+1. When ``STATUS.configuration incomplete`` is set, the commit is refused: nothing changes,
+   ``STATUS.commit refused`` is set, and the write is acknowledged at once.
+2. Otherwise admission closes at the next tile boundary. A tile whose first beat was taken is
+   completed first.
+3. The commit waits until the block is empty: every admitted tile has been written and the
+   response of its last burst received.
+4. The shadows are loaded into the slices, the partial-product tables are rebuilt, the tile
+   number, the tile offset and the index pointers return to zero, and each slice's step index
+   is set to ``STEP_INIT``.
+5. Admission reopens, ``STATUS.configured`` is set, and the write is acknowledged.
+
+Tiles admitted before a commit are therefore packed, addressed and indexed entirely with the
+old configuration. Register writes during a commit cannot happen, because the port serves one
+access at a time.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` alone
+     - The core domain returns to its reset state: every tile in the block is lost, the shadows
+       and active configuration are cleared, ``STATUS.configuration incomplete`` is set, and
+       ``act_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low. A
+       register request that is pending or arrives during the reset is held and carried out
+       after the reset has ended. No ``reg_ack`` is given for logic that is in reset.
+   * - ``reg_rst_n`` alone
+     - The register side returns to idle with ``reg_ack`` low. An access that the core has
+       started is finished there, so its effect may or may not be seen, and its acknowledge
+       is discarded. The next request is started only after that access has finished.
+   * - Both
+     - Both sides return to their reset state.
+
+A register access that the core acknowledges in the same cycles as a core reset begins may be
+carried out again after the reset. Every register effect other than ``COMMIT`` and
+``INDEX_RELEASE`` is the same when repeated, a commit is refused after a core reset, and the
+release count is cleared by the reset, so a repeat changes nothing that software can see.
+
+Ordering on shared resources
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Index write by the merge and ``INDEX`` read in one cycle
+     - The write goes first, and the read follows in the next free cycle. A read of the entry
+       being written returns the new value.
+   * - ``INDEX_RELEASE`` and an index write in one cycle
+     - Both take effect. The release count is clamped to the entries that have been written.
+   * - Commit and traffic
+     - As in Commit above. No tile is ever split between two configurations.
+   * - Register access and either reset
+     - As in Reset behaviour above.
+
+Codec
+-----
+
+Everything here is exact. The reference model implements the same integer arithmetic.
+
+Mixing. For slice ``s``, group ``g`` in 0 to 1 and output ``i`` in 0 to 3, with ``x[c]`` the
+signed INT8 channel ``c`` of the slice's lane:
+
+``y[4g + i] = sum over j of W[s][g][i][j] * x[4g + j]``
+
+Each ``y`` is 18-bit signed, from -65,024 to 65,536. The RTL computes it from partial-product
+tables, which gives the same integer.
+
+Rate estimate. ``bitlen(m)`` is the number of bits of ``m`` (``bitlen(0) = 0``). For tile row
+``r`` of a slice, with ``k_r`` the step index used for that row:
+
+* ``L_r`` is the largest ``bitlen(|y|)`` over the row's 64 coefficients (8 pixels x 8 outputs);
+* ``planes_r = min(7, max(0, L_r - 3 - (k_r >> 2)))``;
+* ``cost_r = 1 + planes_r``, plus 1 for the header in row 0;
+* ``C_r`` is the sum of ``cost`` over rows 0 to ``r`` of the tile;
+* with budget ``B`` words, the next row's step index is ``k_r + 1`` when
+  ``8 * C_r > B * (r + 1)``, ``k_r - 1`` when ``8 * C_r < B * (r + 1)``, and ``k_r``
+  otherwise, clamped to 0 to 31.
+
+The next row after row 7 is row 0 of the slice's next tile. After a commit the first row uses
+``STEP_INIT``. A row's last coefficient reaches the next row's step register within 7 cycles,
+and the update itself takes one cycle.
+
+Quantizer. With ``m = |y|``, ``e = k >> 2``, ``f = k & 3``,
+``MANT = (1024, 861, 724, 609)[f]`` and ``s = 13 + e``:
+
+``level = min(127, (m * MANT + 2^(s - 2)) >> s)``
+
+This is ``floor(m / step + 1/4)`` with ``step`` about ``8 * 2^(k/4)``, so the deadzone is
+wider than round-to-nearest. The code byte is ``q = {sign, level[6:0]}``, where ``sign`` is 1
+only when ``y`` is negative and ``level`` is not zero.
+
+Bit planes. In row ``r`` the code byte of pixel column ``c`` and output ``o`` is
+``q[r][c][o]``. Plane word ``P[r][b]`` has bit ``8c + o`` equal to bit ``b`` of
+``q[r][c][o]``. Plane 7 is the sign plane and planes 0 to 6 are magnitude planes. The top plane
+``T`` of a tile is the highest magnitude plane with any bit set, or 0 when there is none.
+
+Packed slice tile. A slice emits, for each tile, these 64-bit words:
+
+1. the header;
+2. the sign plane, ``P[0][7]`` to ``P[7][7]``;
+3. for ``b`` from ``T`` down to 0, ``P[0][b]`` to ``P[7][b]``.
+
+The uncut length is ``17 + 8T`` words. The slice emits the first ``N = min(17 + 8T, B)`` of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[39:0]``
+     - Step index of row ``r`` in bits ``5r+4:5r``
+   * - ``[42:40]``
+     - Top plane ``T``
+   * - ``[54:48]``
+     - Emitted length ``N`` in words, header included
+   * - others
+     - Zero
+
+Tile in memory. Tile ``n`` of a layer consists of the streams of slices 0, 1, 2 and 3, back to
+back, ``W_n = N_0 + N_1 + N_2 + N_3`` words. Word ``w`` lies at byte ``8w`` from the tile's
+start. The tile takes ``ceil(W_n / 2)`` beats. On the last beat of an odd ``W_n`` the upper
+word is zero and ``m_axi_wstrb`` is ``16'h00FF``. With the base address ``BASE`` (bits 3:0
+zero), tile ``n`` starts at ``BASE + 16 * O_n``, where ``O_0 = 0`` and
+``O_(n+1) = O_n + ceil(W_n / 2)``, with ``O`` in 24 bits and the address in 40 bits, both
+wrapping.
+
+Bursts. A tile's beats are split from its start into bursts of
+``min(16, beats left in the tile, beats to the next 4 KiB boundary)``. No burst spans two
+tiles.
+
+Index entry. Tile ``n`` writes ``{W_n[7:0], O_n[23:0]}`` at entry ``n mod 256`` when its
+addresses are computed, before its data. Software releases entries with ``INDEX_RELEASE`` once
+it has read them; an accepted commit releases them all.
+
+Slice ports
+-----------
+
+Every slice port is registered inside the slice. No ready signal crosses the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock and the top's synchronized core reset (synchronous, active low).
+   * - ``pix_valid``, ``pix_data[63:0]``, ``pix_last``
+     - in
+     - One pixel of the slice's 8 channels. ``pix_last`` marks pixel 63. Only whole tiles
+       arrive, and only when the slice holds a free tile buffer.
+   * - ``tile_credit``
+     - out
+     - One-cycle pulse for each tile buffer freed after its drain.
+   * - ``cfg_valid``, ``cfg_addr[3:0]``, ``cfg_data[31:0]``
+     - in
+     - Configuration write, only while ``slice_idle`` is high.
+   * - ``pk_valid``, ``pk_data[63:0]``, ``pk_last``
+     - out
+     - Packed words. ``pk_last`` marks the last word of a tile.
+   * - ``pk_credit``
+     - in
+     - One-cycle pulse for each word of FIFO space returned. The slice starts with 128.
+   * - ``slice_idle``
+     - out
+     - High when no tile is in the slice, every word has left and no table rebuild runs.
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - Scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Write
+   * - 0 to 7
+     - Weight row: group ``cfg_addr[2]``, output ``cfg_addr[1:0]``, bytes as in ``WEIGHT``.
+   * - 8
+     - ``[4:0]`` budget minus one.
+   * - 9
+     - ``[4:0]`` step index of the next row.
+   * - 10
+     - Rebuild the partial-product tables (16 cycles) and restart tile framing.
