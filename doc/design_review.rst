@@ -1,0 +1,164 @@
+Atsugi-FMC design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it and reported only faults
+they could show with a failing case. Cases R1 to R12 come from that review. A second review of the
+corrected plan found S1 to S6, and the fixes are part of the plan and of *Atsugi-FMC interface*.
+A later change to the architecture is reviewed the same way and added here.
+
+The last column names the testbench run (by the plusarg that selects it) or the flow run that
+exercises each case. It records coverage, not a result. Results are kept in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 35 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Corner turn with one row register. Pixel 0 of row ``r + 1`` arrives in the cycle that
+       plane word 0 of row ``r`` is written, and 28 of the 64 plane bytes of each row hold bits
+       of the next row.
+     - serious
+     - A second 512-bit register takes the whole row at its last pixel and feeds the eight
+       plane writes.
+     - ``workload``, ``cases``
+   * - R2
+     - A layer ends with slice streams of 32, 32, 32 and 17 words. That is 56 beats and one held
+       word. With no next tile the last beat is not written, no response returns and
+       ``seq_tile_done`` does not pulse. With a new base address the word lands in the next
+       layer.
+     - serious
+     - Every tile ends on a beat boundary. A held word goes out alone with ``m_axi_wstrb``
+       16'h00FF. Offsets count 16-byte units.
+     - ``layer_end``
+   * - R3
+     - The sign bit counted as plane 7, so one negative coefficient made it the top plane. At a
+       32-word budget the tile carried the sign plane and empty high planes and decoded to zero.
+     - serious
+     - The top plane is taken over the 7 magnitude planes. The sign plane follows the header,
+       then the magnitude planes from the top plane down.
+     - ``cases``
+   * - R4
+     - ``m_axi_wready`` registered before use. The master sees each transfer a cycle late and
+       either repeats a beat or sends one beat every two cycles (8 bytes per cycle). A registered
+       ready on the packed output delays the tile credit to about cycle 155, against 128 needed.
+     - serious
+     - ``m_axi_awready`` and ``m_axi_wready`` drive only the load enables of the AW and W output
+       registers. The packed output uses word credits, with no ready across the slice boundary.
+     - ``workload`` (input and AXI bytes per cycle), placed timing at SS of each level
+       (ready-to-enable paths)
+   * - R5
+     - Register handshake with toggles. After a completed write, ``rst_n`` alone clears the
+       core's toggle, and the register side sees a change and gives ``reg_ack`` without a
+       request, or replays the last access. ``reg_rst_n`` alone makes the core run a phantom
+       access.
+     - serious
+     - Each reset is synchronized into the other domain and clears both halves. Requests pass
+       only while the core is ready. A request caught by a core reset is held and carried out
+       after the reset. The handshake was later changed to levels (S5).
+     - ``reg_resets``
+   * - R6
+     - A weight commit arrives while the last tile of a layer drains. Tile 0 of the next layer is
+       admitted at once and mixed with the old weights or with half-rebuilt tables.
+     - serious
+     - All configuration goes through shadow registers. A commit closes admission at a tile
+       boundary, waits, rebuilds the tables, reopens admission and is acknowledged only then. S1
+       extends the wait.
+     - ``commit_traffic``
+   * - R7
+     - ``rst_n`` alone in mid-burst drops ``m_axi_wvalid`` with 11 beats owed, and after release
+       the next burst completes the old one. At the input, a reset at beat 30 frames beats 30 to
+       63 and 0 to 29 as one tile.
+     - serious
+     - The SoC applies ``rst_n`` to the AXI slave and the activation source too, so no burst or
+       tile survives it. After reset the input counts beats from 0. A misplaced ``act_last`` is
+       flagged and handled as in S6.
+     - ``core_reset_traffic``, ``framing``
+   * - R8
+     - The step register sits behind a row-end clock gate that reset holds shut. It leaves reset
+       unknown, and row 0 is quantized with an unknown step.
+     - moderate
+     - The gate enable includes the synchronized reset. The minimum reset length covers the
+       reset pipeline and one gated edge.
+     - ``min_resets``, four-state simulation after reset
+   * - R9
+     - 937.5 - 28 - 105 - 33 leaves 771.5 ps before derate, so stages of 780 ps of logic cannot
+       close with RVT scan flops.
+     - moderate
+     - Stages are cut at about 720 ps. SLVT is kept for repair within its 28%.
+     - Placed timing at SS of each level
+   * - R10
+     - Revision A drawn at 2.50:1 leaves revision B at 2.78:1, 11% off the 2.5:1 target that
+       both revisions must meet.
+     - moderate
+     - Revision A is 440 x 186 um (2.37:1), which puts revision B at 2.63:1. Both lie within
+       about 5%.
+     - Outline check on both revisions
+   * - R11
+     - The typical-only macro views ask 50 ps of hold. A balanced RVT flop at FF reaches a macro
+       input after about 55 ps, a few ps short once uncertainty and derate are counted, on about
+       670 inputs at the top and 160 in each slice.
+     - moderate
+     - One hold cell per macro input is budgeted, and the macro clock tap may lead its drivers
+       by about 20 ps.
+     - Hold at FF in the first full pass
+   * - R12
+     - The west and AXI outputs were said to miss their budgets once clock insertion delay is
+       added.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers, so insertion delay
+       cancels. Unbalancing the port registers would fail the sign-off limit on their skew, so
+       the tree stays balanced.
+     - Sign-off timing of every port in every mode
+   * - S1
+     - A commit waits only for the mixing stages. It changes the budget and base address while
+       earlier tiles are still being packed, addressed or indexed.
+     - serious
+     - A commit waits until the block is empty, write responses included. Tiles admitted
+       before it keep the old values.
+     - ``commit_traffic``
+   * - S2
+     - The FIFO credits count 64-bit words, but the FIFO stored 128-bit entries. An odd-length
+       stream either overflows the FIFO or leaves a half entry stuck.
+     - serious
+     - The FIFO holds 128 words, alternating between its two 64x64 macros, with occupancy per
+       word and one credit per word. When two words leave in one cycle the second credit is
+       queued.
+     - ``workload``, ``backpressure``
+   * - S3
+     - After a core reset a held commit is carried out and acknowledged with the erased (zero)
+       configuration.
+     - serious
+     - A configuration-incomplete flag is set by ``rst_n``. A commit is refused, and shown in
+       ``STATUS``, until all 36 configuration registers have been written again. Admission stays
+       closed after reset until a commit is accepted.
+     - ``reg_resets``
+   * - S4
+     - The index table has 256 entries and is overwritten from tile 256 on, before software has
+       read the old entries.
+     - serious
+     - Admission stops at 256 unreleased entries. ``INDEX_RELEASE`` releases entries in blocks.
+       Tile numbers restart at each commit.
+     - ``index_release``
+   * - S5
+     - ``reg_rst_n`` during a commit. The register side returns to idle and starts a new
+       request, and the acknowledge of the old commit completes the new request.
+     - serious
+     - Level handshake with core busy and acknowledge levels. The register side starts a new
+       request only when both are low. A started commit finishes, and its acknowledge is
+       discarded.
+     - ``reg_resets``
+   * - S6
+     - Recovery from a misplaced ``act_last`` by realigning at the next ``act_last`` leaves the
+       slices holding an incomplete tile.
+     - serious
+     - The input pads a short tile with zero pixels and drops extra beats up to the next
+       ``act_last``, so the slices receive only whole tiles.
+     - ``framing``
+
+Hold at FF in the first full pass (R11) has not been run yet.

@@ -1,0 +1,155 @@
+Atsugi-FMC integration notes
+============================
+
+Atsugi-FMC sits between the NPU and one LPDDR5X spill channel. The SoC carries two instances,
+one per channel. Each takes activation tiles from the NPU on its west edge, writes the packed
+tiles to memory through a 128-bit AXI4 write master on its east edge, reports finished tiles to
+the NPU sequencer on its north edge, and is programmed through a register port on its south
+edge. The ports, registers and formats are defined in *Atsugi-FMC interface*. These notes give
+what the SoC has to provide and how software drives the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Requirement
+   * - ``clk``
+     - 1.0667 GHz (0.9375 ns). Enters at the middle of the north edge.
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``. Enters on the south edge.
+   * - ``rst_n``
+     - Active low, at least 16 ``clk`` cycles. Must also reset the activation source and the
+       AXI slave port.
+   * - ``reg_rst_n``
+     - Active low, at least 4 ``reg_clk`` cycles.
+
+Both clocks must run while either reset is asserted, because the resets are synchronized inside
+the block and the minimum lengths count edges. Assertion and release may be asynchronous, and
+the two resets need no particular order. A single pulse of 40 ns or more meets both minimum
+lengths at once.
+
+``rst_n`` must reach the activation source and the AXI slave as well. The block does not keep a
+tile or a burst across a core reset, and a burst left half-written at the slave would otherwise
+be completed by the next one. After ``rst_n`` the block does not accept activations until
+software has committed a configuration.
+
+In test, ``test_mode`` bypasses the reset synchronizers and both clocks run at 100 MHz during
+shift. The block has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) with ``scan_en`` as the
+shift enable.
+
+Power
+-----
+
+The block has one supply pair (VDD, VSS) at the kit's 0.7 V nominal, and it is signed off at
+0.63 V for setup. Its power mesh uses M8 and M9 over the whole outline, so the SoC routes no
+signal across the block. The block's own signals stay on M1 to M7.
+
+We assume a bump pitch of 40 um. The IR-drop analysis of the top feeds the M9 mesh from VDD and
+VSS points at 40 um pitch in both directions, the VSS grid offset from the VDD grid by half a
+pitch. The static drop inside the block is then held to 2.5% of the supply, split as 1.75% in
+the top and 0.75% in each slice. The drop in the SoC's own grid above these points is not part of
+that figure. A coarser bump pitch needs the analysis to be run again before the block is used.
+
+For analysis the macros count as 2.0 mW per ``fakeregfile_128x64`` (8 in all), 1.5 mW per
+``fakeregfile_64x64`` (8) and 1.2 mW for the ``fakeram7_256x32``. The east end of the block,
+where the FIFO macros and the index table stand, draws the most macro power (13.2 mW).
+
+Pins
+----
+
+The outline of revision A is 440 x 186 um. Exact coordinates and layers are those of the LEF
+abstract delivered with each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - West
+     - ``act_valid``, ``act_ready``, ``act_data[255:0]``, ``act_last``
+     - y from about 100 to 165 um, below the top 10% of the outline
+   * - East
+     - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - y from about 100 to 165 um, below the top 10% of the outline
+   * - North
+     - ``clk``, ``rst_n``, ``seq_tile_done``, ``seq_tile_id[7:0]``, ``seq_credit``
+     - ``clk`` at the middle, the others beside it
+   * - South
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - x from about 215 to 225 um, between the second and third slice
+
+The port budgets are the specification's: 610 ps at the activation input and ``act_ready``,
+420 ps on the AXI ports, 375 ps on the sideband and 4.0 ns on the register port, each counted
+from the clock at the block's port registers. The activation source sits across the tensor
+array, so its wires should be planned against the 610 ps.
+
+Using the block
+---------------
+
+AXI
+~~~
+
+The AXI slave sees only writes, with ID 0, 16-byte beats and incrementing bursts of 1 to 16
+beats that do not cross a 4 KiB boundary. Up to 16 bursts may be outstanding, and ``m_axi_bready``
+is high whenever the core is out of reset. To keep the full rate the slave must accept one W beat
+per cycle. An error response is counted in ``AXI_ERRORS`` and is not retried.
+
+At the largest budget a tile takes at most 128 words, which is 64 beats or 1 KiB, so a layer of
+``n`` tiles needs at most ``n`` KiB from its base address. Offsets wrap at 24 bits (256 MiB) and
+addresses at 40 bits.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a four-phase handshake on ``reg_clk``. Each access takes about six ``reg_clk``
+cycles. A write to ``COMMIT`` holds the port until the block has emptied, which needs the AXI
+slave to answer every outstanding burst. Nothing else can be read during that time.
+
+Programming a layer
+~~~~~~~~~~~~~~~~~~~
+
+#. Write the shadow registers: the 32 ``WEIGHT`` rows, ``BUDGET``, ``STEP_INIT``, ``BASE_LO``
+   and ``BASE_HI``. After ``rst_n`` all 36 must be written. Later, only those that change.
+#. Write ``COMMIT``. The acknowledge comes when the commit has finished. Then read ``STATUS``.
+   With ``commit refused`` set, some configuration register has not been written since the
+   reset. Write it, clear the bit and commit again.
+#. Release the sequencer for the layer. It may send two tiles, plus one more for each
+   ``seq_credit`` pulse.
+#. For each ``seq_tile_done`` read the tile's ``INDEX`` entry at ``0x100 + (n mod 256)``. The
+   tile lies at ``BASE + 16 * offset`` and holds ``length`` 64-bit words. Tile numbers count from
+   0 at each commit.
+#. Write ``INDEX_RELEASE`` with the number of entries read. Releasing in blocks is fine. The
+   block stops taking tiles while 256 entries are unreleased.
+
+The shadows of the next layer may be written while the current layer streams, because they take
+effect only at the commit. Two rules apply at the layer change:
+
+* Read the remaining index entries of a layer before writing ``COMMIT``. The commit releases all
+  entries, and the first tiles of the next layer reuse them from entry 0.
+* The sequencer must hold the first tile of the next layer until the commit is acknowledged. A
+  tile that starts before the commit closes admission is taken with the old configuration.
+
+``STATUS.framing error`` is set when ``act_last`` was misplaced. The block has then padded or
+dropped beats so that it stays aligned, and software should treat the tiles around it as
+damaged. The bit is cleared by writing 1.
+
+Revision B
+----------
+
+A later floorplan revision gives the top 10% of the block's height, 18.6 um along the north
+edge, to the ISP line buffer. Both revisions are delivered, each with GDS, LEF and Liberty
+abstracts, and with a comparison of pin coordinates.
+
+Revision B keeps:
+
+* the function, registers and port budgets,
+* the slice layouts and the top's logic (only buffers and hold cells differ),
+* the exact coordinates and layers of every pin on the west, south and east edges.
+
+The outline of revision B is 440 x 167.4 um. Its north pins move down with the edge by 18.6 um,
+in the same order. No shape of the block lies in the ceded strip.
