@@ -1,0 +1,85 @@
+{
+  "top": "fmc_slice",
+  "files": [
+    "rtl/fmc_clock_gate.sv",
+    "rtl/fmc_mix_group.sv",
+    "rtl/fmc_row_delay.sv",
+    "rtl/fmc_rate_loop.sv",
+    "rtl/fmc_quantizer.sv",
+    "rtl/fmc_corner_turn.sv",
+    "rtl/fmc_tile_buffer.sv",
+    "rtl/fmc_packer.sv",
+    "rtl/fmc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "atsugi_fmc_tb",
+    "files": [
+      "rtl/fmc_sync.sv",
+      "rtl/fmc_reset_sync.sv",
+      "rtl/fmc_input.sv",
+      "rtl/fmc_broadcast.sv",
+      "rtl/fmc_drain.sv",
+      "rtl/fmc_fifo_ram.sv",
+      "rtl/fmc_drain_fifo.sv",
+      "rtl/fmc_merge.sv",
+      "rtl/fmc_address.sv",
+      "rtl/fmc_axi_master.sv",
+      "rtl/fmc_index_ram.sv",
+      "rtl/fmc_index.sv",
+      "rtl/fmc_sideband.sv",
+      "rtl/fmc_reg_port.sv",
+      "rtl/fmc_reg_core.sv",
+      "rtl/atsugi_fmc.sv",
+      "tb/atsugi_fmc_model.sv",
+      "tb/atsugi_fmc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=layer_end",
+      "+test=commit_traffic",
+      "+test=reg_resets",
+      "+test=core_reset_traffic",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=index_release",
+      "+test=min_resets",
+      "+test=random"
+    ],
+    "instance": "dut.u_slice_0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fmc_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fmc_slice.mk",
+    "sdc": [
+      "constraints/fmc_slice_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,54 @@
+include = "signoff/fmc_slice.limits.toml"
+design = "designs/fmc_slice.json"
+
+[files]
+synth = "build/synth/fmc_slice/netlist.v"
+def = "build/pnr/fmc_slice/final.def"
+gds = "build/pnr/fmc_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fmc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fmc_slice_shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# The testbench instantiates the whole top, so its memories need their models here too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"
