@@ -19,6 +19,22 @@ module fmc_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // TEST BYPASS
+  // Kit cells, kept through synthesis, so that the raw reset reaches nothing but the
+  // synchronizer while test_mode is low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (second),
+    .Y  (rst_n_out)
+  );
 
 endmodule
