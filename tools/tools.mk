@@ -1,0 +1,45 @@
+# SYNTHESIS
+# $(call synthesize,TOP,OUTPUT FOLDER,SDC,BLACK BOXES,SOURCES)
+synthesize = gatesyn tools/synth.tcl $1 $2 $3 "$4" $5
+
+# LAYOUT
+# Every run stops at a message that drops or guesses something, such as a constraint that
+# matches nothing, and ends on the checks that the stage's hook names.
+export STAGE_HOOKS := $(CURDIR)/tools/hooks
+# $(call layout,SCRIPT,LOG)
+layout = laypnr --no-guess -exit -no_splash -threads $(THREADS) $1 > $2 2>&1
+
+# EQUIVALENCE
+EQUIVALENCE_LIBRARIES = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+    $(foreach macro,$(filter-out fmc_slice,$(MACRO_CELLS)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# $(call reference,TOP,OUTPUT,REMOVED PORTS,SOURCES)
+reference = gatesyn ref --top $1 $(foreach lib,$(EQUIVALENCE_LIBRARIES),--lib $(lib)) \
+    $(foreach port,$3,--remove-port $(port)) -o $2 --findings $2.findings $4
+
+# The checker refuses paths through a link and inputs in its own folder, so it runs in the
+# real folder with every input one level below.
+# $(call equivalence_job,JOB,TOP,REFERENCE,NETLIST,HINTS,CONSTANTS)
+define equivalence_job
+{ echo "input_paths:"; \
+  echo "  - ['$3', '$3.boxes']"; \
+  echo "  - ['$4', '$3.boxes']"; \
+  echo "verilog_design1_top: '$2'"; \
+  echo "verilog_design2_top: '$2'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBRARIES)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [clk]"; \
+  echo "constants: {$6}"; \
+  echo "hints: ['$5']"; \
+  echo "budget_wall_s: $(EQUIVALENCE_WALL_SECONDS)"; \
+  echo "threads: $(THREADS)"; \
+  echo "report_json: report.json"; \
+} > $1
+endef
+equivalence = cd $1 && eqcheck --config $2
+
+# VERSIONS
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
