@@ -33,7 +33,9 @@ set_output_delay {*}$core -max 560 $slice_out
 set_output_delay {*}$core -min 0 $slice_out
 
 # SCAN
-# The chains stay timed in functional mode as well, so that the first and last flop of
-# each chain get hold repair against the pins in either mode.
 set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# The chains carry test data only in shift mode. Here scan_in reaches only deselected scan
+# inputs and scan_out repeats a functional register, so neither is timed against clk.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,177 @@
+LEVEL ?= fmc_slice
+
+comma := ,
+space := $(subst ,, )
+
+include flow/settings.mk
+include flow/$(LEVEL).mk
+include tools/tools.mk
+
+SYNTH_DIR := build/synth/$(LEVEL)
+PNR_DIR := build/pnr/$(LEVEL)
+NETLIST := $(SYNTH_DIR)/netlist.v
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(LEVEL).json'))['files']))")
+
+export FLOW_DIR := $(CURDIR)/flow
+export DESIGN := $(LEVEL)
+export NETLIST_FILE := $(CURDIR)/$(NETLIST)
+export SDC := $(CURDIR)/$(FUNC_SDC)
+export RESULTS := $(CURDIR)/$(PNR_DIR)
+export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth place abstract picture equivalence-synth equivalence-place \
+	synth-slice place-slice abstract-slice equivalence-slice synth-top place-top \
+	images ci ci-checks ci-signoff clean
+
+# LEVELS
+synth-slice:
+	$(MAKE) LEVEL=fmc_slice synth
+place-slice:
+	$(MAKE) LEVEL=fmc_slice place
+abstract-slice:
+	$(MAKE) LEVEL=fmc_slice abstract
+equivalence-slice:
+	$(MAKE) LEVEL=fmc_slice equivalence-synth equivalence-place
+synth-top:
+	$(MAKE) LEVEL=atsugi_fmc synth
+place-top: abstract-slice
+	$(MAKE) LEVEL=atsugi_fmc place
+images: place-slice place-top
+	$(MAKE) LEVEL=fmc_slice picture
+	$(MAKE) LEVEL=atsugi_fmc picture
+
+# FINGERPRINTS
+# A stage runs again only when the content of its inputs or settings changes. Each fingerprint
+# holds the one of the stage before it, so a change runs every later stage too.
+# $(call fingerprint,FILE,INPUT FILES,SETTINGS)
+define fingerprint
+mkdir -p $(dir $1)
+{ sha256sum $2; echo '$3'; } | sha256sum | cut -c1-64 > $1.new
+if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+settings = $(foreach name,$1,$(name)=$($(name)))
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/netlist.hash: FORCE
+	@$(call fingerprint,$@,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) /opt/signoff/sdc.tcl,$(TOOL_VERSIONS) $(LEVEL) $(BLACKBOXES))
+
+$(NETLIST): $(SYNTH_DIR)/netlist.hash
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(LEVEL),$(SYNTH_DIR),$(FUNC_SDC),$(BLACKBOXES),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "^ +[0-9]+ +[0-9.]+ cells$$|^(wns|tns|area) " $(SYNTH_DIR)/synth.log
+
+# LAYOUT STAGES
+FLOORPLAN_SETTINGS := TAP_CELL CORE_UTILIZATION CORE_MARGIN DIE_WIDTH DIE_HEIGHT ROW_HEIGHT SITE_WIDTH \
+	SLICE_CHANNEL NORTH_RESERVE AXI_ZONE MACRO_COLUMN_GAP SLICE_PIN_CLEARANCE MACRO_HALO \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_CELLS \
+	CELL_VTS DONT_USE_CELLS
+GRID_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO
+SCAN_SETTINGS := SCAN_EXCLUDE
+PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS
+
+# $(call stage,STAGE,PREVIOUS FINGERPRINT,PREVIOUS OUTPUT,SCRIPT,SETTINGS,SOURCED SCRIPTS,OTHER INPUTS)
+define stage
+$(PNR_DIR)/$1.hash: $2 FORCE
+	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl),$$(call settings,$5) $$(TOOL_VERSIONS))
+
+$(PNR_DIR)/$1.odb: $(PNR_DIR)/$1.hash | $3
+	@echo "$(LEVEL) $1"
+	@start=$$$$(date +%s); \
+	STAGE=$1 PREVIOUS_STAGE=$(basename $(notdir $3)) $$(call layout,flow/$4,$(PNR_DIR)/$1.log) \
+		|| { grep -E "CHECK FAILED|Error" $(PNR_DIR)/$1.log; tail -5 $(PNR_DIR)/$1.log; exit 1; }; \
+	echo "$1 $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_DIR)/runtime.txt
+endef
+
+STAGE_SCRIPTS := libraries.tcl read_stage.tcl save_stage.tcl layer_rc.tcl
+
+$(eval $(call stage,1_floorplan,$(SYNTH_DIR)/netlist.hash,$(NETLIST),floorplan_$(LEVEL).tcl,$(FLOORPLAN_SETTINGS),$(STAGE_SCRIPTS) read_design.tcl,$(SLICE_VIEW_FILES)))
+$(eval $(call stage,2_grid,$(PNR_DIR)/1_floorplan.hash,$(PNR_DIR)/1_floorplan.odb,grid_$(LEVEL).tcl,$(GRID_SETTINGS),$(STAGE_SCRIPTS)))
+$(eval $(call stage,3_scan,$(PNR_DIR)/2_grid.hash,$(PNR_DIR)/2_grid.odb,scan.tcl,$(SCAN_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl))
+$(eval $(call stage,4_place,$(PNR_DIR)/3_scan.hash,$(PNR_DIR)/3_scan.odb,place.tcl,$(PLACE_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl checks.tcl report.tcl))
+
+place: $(PNR_DIR)/4_place.odb
+
+# SLICE ABSTRACT
+# Each timing view is written in a session of its own corner, from constraints without the
+# driving cell, which would otherwise be counted into every arc.
+ABSTRACT_CORNERS := slow typical fast
+abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(PNR_DIR)/$(LEVEL)_$(corner).lib) $(PNR_DIR)/$(LEVEL).lef
+
+$(PNR_DIR)/abstract.sdc: $(FUNC_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PNR_DIR)/$(LEVEL)_%.lib: $(PNR_DIR)/4_place.odb $(PNR_DIR)/abstract.sdc flow/abstract.tcl
+	CORNER=$* STAGE=abstract PREVIOUS_STAGE=4_place $(call layout,flow/abstract.tcl,$(PNR_DIR)/abstract_$*.log)
+
+$(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/$(LEVEL)_slow.lib
+
+# EQUIVALENCE
+# The checker works in the real build folder, with its inputs one level below.
+EQUIVALENCE_DIR = $(shell mkdir -p build/equivalence && realpath build/equivalence)/$(LEVEL)/$1
+EQUIVALENCE_WALL_SECONDS := 600
+
+equivalence-synth: $(NETLIST)
+	rm -rf $(call EQUIVALENCE_DIR,synth) && mkdir -p $(call EQUIVALENCE_DIR,synth)/inputs
+	cp $(NETLIST) $(call EQUIVALENCE_DIR,synth)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(call EQUIVALENCE_DIR,synth)/inputs/stages
+	$(call reference,$(LEVEL),$(call EQUIVALENCE_DIR,synth)/inputs/reference.v,,$(RTL)) \
+		> $(call EQUIVALENCE_DIR,synth)/reference.log 2>&1
+	$(call equivalence_job,$(call EQUIVALENCE_DIR,synth)/job.yaml,$(LEVEL),inputs/reference.v,inputs/netlist.v,inputs/stages,)
+	$(call equivalence,$(call EQUIVALENCE_DIR,synth),job.yaml) > $(call EQUIVALENCE_DIR,synth)/equivalence.log 2>&1 \
+		|| { tail -20 $(call EQUIVALENCE_DIR,synth)/equivalence.log; exit 1; }
+	tail -3 $(call EQUIVALENCE_DIR,synth)/equivalence.log
+
+# The placed netlist holds the scan flops, so scan_en is held low and the scan outputs are
+# taken off both sides.
+equivalence-place: $(PNR_DIR)/4_place.odb
+	rm -rf $(call EQUIVALENCE_DIR,place) && mkdir -p $(call EQUIVALENCE_DIR,place)/inputs
+	STAGE=4_place EQUIVALENCE_NETLIST=$(call EQUIVALENCE_DIR,place)/inputs/netlist.v \
+		$(call layout,flow/equivalence_netlist.tcl,$(call EQUIVALENCE_DIR,place)/netlist.log)
+	cp -r $(SYNTH_DIR)/stages $(call EQUIVALENCE_DIR,place)/inputs/stages
+	$(call reference,$(LEVEL),$(call EQUIVALENCE_DIR,place)/inputs/reference.v,$(SCAN_OUTPUTS),$(RTL)) \
+		> $(call EQUIVALENCE_DIR,place)/reference.log 2>&1
+	$(call equivalence_job,$(call EQUIVALENCE_DIR,place)/job.yaml,$(LEVEL),inputs/reference.v,inputs/netlist.v,inputs/stages,scan_en: 0)
+	$(call equivalence,$(call EQUIVALENCE_DIR,place),job.yaml) > $(call EQUIVALENCE_DIR,place)/equivalence.log 2>&1 \
+		|| { tail -20 $(call EQUIVALENCE_DIR,place)/equivalence.log; exit 1; }
+	tail -3 $(call EQUIVALENCE_DIR,place)/equivalence.log
+
+# PICTURES
+picture: doc/images/$(LEVEL)_placed.png
+
+doc/images/$(LEVEL)_placed.png: $(PNR_DIR)/4_place.odb flow/picture.tcl flow/$(LEVEL).mk
+	mkdir -p doc/images
+	STAGE=4_place IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=$(IMAGE_DENSITY) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/picture.log; exit 1; }
+
+# CI
+# The slice runs through placement and equivalence, the top through synthesis, and both levels
+# through the sign-off groups that need no layout and the early constraint checks.
+SIGNOFF_OUT := build/signoff/ci
+
+ci:
+	$(MAKE) LEVEL=fmc_slice place equivalence-place
+	$(MAKE) LEVEL=atsugi_fmc synth
+	$(MAKE) ci-checks
+	$(MAKE) ci-signoff
+
+ci-checks:
+	scripts/test_checks
+	scripts/check_floorplan slice build/pnr/fmc_slice/4_place.def
+	scripts/check_slvt build/pnr/fmc_slice/4_place.def
+	scripts/check_slvt build/synth/atsugi_fmc/netlist.v
+
+ci-signoff:
+	signoff run signoff/fmc_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fmc_slice
+	signoff run signoff/atsugi_fmc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/atsugi_fmc
+	signoff run signoff/fmc_slice.toml --early build/pnr/fmc_slice/4_place.def --out $(SIGNOFF_OUT)/fmc_slice_early
+	signoff run signoff/atsugi_fmc.toml --early build/synth/atsugi_fmc/netlist.v --out $(SIGNOFF_OUT)/atsugi_fmc_early
+
+clean:
+	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)

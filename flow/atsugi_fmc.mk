@@ -1,0 +1,30 @@
+# SYNTHESIS
+BLACKBOXES := fmc_slice
+
+# FLOORPLAN
+export DIE_WIDTH := 440
+export DIE_HEIGHT := 186
+export CORE_MARGIN := 1.08
+export SLICE_CHANNEL := 10
+export NORTH_RESERVE := 0.10
+export AXI_ZONE := 12
+export MACRO_COLUMN_GAP := 6
+export SLICE_PIN_CLEARANCE := 6.0
+SLICE_VIEW_FILES := build/pnr/fmc_slice/fmc_slice.lef build/pnr/fmc_slice/fmc_slice_slow.lib
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export MACRO_CELLS := fmc_slice fakeregfile_64x64 fakeram7_256x32
+
+# SCAN
+# Synchronizer first stages stay out of the chains.
+export SCAN_EXCLUDE := *_sync.first*
+export SCAN_CLOCKS := clk reg_clk
+SCAN_OUTPUTS := scan_out
+
+# PLACEMENT
+export PLACE_DENSITY := 0.62
+export MACRO_ORIENTATIONS := R0
+
+# PICTURE
+IMAGE_WIDTH := 900
+IMAGE_DENSITY := 1

@@ -1,0 +1,24 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACRO_CELLS) {
+    if {$macro eq "fmc_slice"} {
+        read_lef $::env(SLICE_VIEWS)/fmc_slice.lef
+    } else {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+read_def $::env(RESULTS)/$::env(STAGE).def
+
+# Supply wires hide the cells at this scale, so only cells, macros and pins are drawn.
+set options {}
+foreach option {Nets/Power Nets/Ground Layers/* Tracks/* Instances/Physical/*} {
+    lappend options -display_option [list $option false]
+}
+# At the top the cells are smaller than a pixel, so their density is drawn instead.
+if {$::env(IMAGE_DENSITY)} {
+    lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
+save_image {*}$options -width $::env(IMAGE_WIDTH) $::env(IMAGE)

@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/read_stage.tcl
+source $::env(FLOW_DIR)/scan_chains.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# The chains are stitched in placed order, so that each link runs to a neighbour.
+stitch_scan_chains
+global_connect
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
+# SLVT
+# SLVT is freed only when RVT and LVT leave a miss. The checks stop the stage past its share limit.
+if {[worst_slack -max] < 0} {
+    unset_dont_use *_SL
+    set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_SL]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/save_stage.tcl

@@ -1,0 +1,188 @@
+# SCAN CHAINS
+# Flops are swapped to their SDFH twins after the floorplan and stitched into as many chains as
+# there are scan_in ports after the first global placement. SDFH has only QN, so every link
+# inverts. Flops with an asynchronous reset have no scan twin, and synchronizer first stages
+# stay out by name.
+
+proc scan_excluded {name} {
+    foreach pattern $::env(SCAN_EXCLUDE) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive suffix]} {
+            continue
+        }
+        if {[scan_excluded [$inst getName]]} {
+            lappend kept [$inst getName]
+            continue
+        }
+        # odb swaps masters only with equal pin lists, so the flop is built anew under its name.
+        set name [$inst getName]
+        set pins {}
+        foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL"} {
+                lappend pins [[$pin getMTerm] getName] [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$suffix] $name]
+        foreach {pin net} $pins {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SE] connect $scan_enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped, [llength $kept] left unscanned: $kept"
+    return $swapped
+}
+
+# Flops are taken in serpentine order over bands of rows, so that each link runs to a
+# neighbour. Names break ties.
+proc scan_order {flops band} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row_band [expr {$y / $band}]
+        set along [expr {$row_band % 2 ? -$x : $x}]
+        lappend keyed [list $row_band $along [$inst getName] $inst]
+    }
+    set keyed [lsort -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    lmap entry $keyed {lindex $entry 3}
+}
+
+proc remove_dead_logic {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set loads [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [continue] : $pin}}]
+    if {[llength $loads] > 0} {
+        return
+    }
+    set drivers [lmap pin [$net getITerms] {$pin getInst}]
+    foreach inst $drivers {
+        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            return
+        }
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs [lmap pin [$inst getITerms] {
+            expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}
+        }]
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_logic $input
+        }
+    }
+}
+
+proc net_of {pin name} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $pin connect $net
+    }
+    return $net
+}
+
+# Each chain runs from its scan_in port through a share of the flops. Where the RTL already
+# passes scan_in on (into the slices at the top), the flops go ahead of that path; otherwise
+# the chain ends at its scan_out port. Flops of a second clock lead the last chain and hand
+# over through a lockup latch on their own clock, so that no chain changes clock without one.
+proc stitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set band [expr {int(10 * [$block getDbUnitsPerMicron])}]
+    set main_clock [lindex $::env(SCAN_CLOCKS) 0]
+    set other_names {}
+    foreach clock [lrange $::env(SCAN_CLOCKS) 1 end] {
+        foreach cell [all_registers -clock $clock -cells] {
+            dict set other_names [[sta::sta_to_db_inst $cell] getName] $clock
+        }
+    }
+    set flops {}
+    set other {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[dict exists $other_names [$inst getName]]} {
+            lappend other $inst
+        } else {
+            lappend flops $inst
+        }
+    }
+    set flops [scan_order $flops $band]
+    set other [scan_order $other $band]
+
+    set chains [llength [lmap bterm [$block getBTerms] {
+        expr {[string match {scan_in\[*\]} [$bterm getName]] ? $bterm : [continue]}
+    }]]
+    set length [expr {([llength $flops] + $chains - 1) / $chains}]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $scan_in connect $net
+        }
+        set onward {}
+        foreach pin [$net getITerms] {
+            lappend onward $pin
+            $pin disconnect
+        }
+
+        # second clock with its lockup latch
+        if {$chain == $chains - 1 && [llength $other]} {
+            foreach inst $other {
+                [$inst findITerm SI] connect $net
+                set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
+            }
+            # The latch is open while its clock is low, so it holds the value of the last flop
+            # through the high phase, while the flops of the main clock take it.
+            set last [lindex $other end]
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LOCKUP_LATCH)] "scan_lockup_$chain"]
+            $latch setLocation {*}[$last getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set net [net_of [$latch findITerm Q] "scan_lockup_${chain}_q"]
+            puts "scan: chain $chain starts with [llength $other] flops of [dict get $other_names [[lindex $other 0] getName]] and a lockup latch"
+        }
+
+        foreach inst $members {
+            [$inst findITerm SI] connect $net
+            set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
+        }
+
+        if {[llength $onward]} {
+            foreach pin $onward {
+                $pin connect $net
+            }
+        } else {
+            # The RTL ties scan_out low, so the tie cell and buffer behind the port go once the
+            # port leaves them.
+            set scan_out [$block findBTerm "scan_out\[$chain\]"]
+            set old [$scan_out getNet]
+            if {$old ne "NULL"} {
+                $scan_out disconnect
+                remove_dead_logic $old
+            }
+            $scan_out connect $net
+        }
+        puts "scan: chain $chain has [llength $members] flops of $main_clock"
+    }
+}

@@ -1,0 +1,24 @@
+# COMMON
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export CORNER ?= slow
+export THREADS := 8
+export CELL_VTS := RVT LVT SLVT
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* *_SL
+
+# FLOORPLAN
+export ROW_HEIGHT := 0.270
+export SITE_WIDTH := 0.054
+export PIN_LAYER_HORIZONTAL := M4
+export PIN_LAYER_VERTICAL := M5
+
+# GRID
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE := 25
+export MACRO_HALO := 2.16
+
+# PLACEMENT
+export SETUP_MARGIN := 0
+export SLVT_SHARE_LIMIT := 0.28
+
+# SCAN
+export LOCKUP_LATCH := DLLx1_ASAP7_75t_R
