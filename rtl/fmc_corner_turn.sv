@@ -150,8 +150,12 @@ module fmc_corner_turn (
   end
 
   always_ff @(posedge clk) begin
-    if (row_end) begin
-      tile_steps[fill_buffer][5*in_position[5:3] +: 5] <= in_step;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int row = 0; row < 8; row++) begin
+        if (row_end && fill_buffer == buffer[0] && in_position[5:3] == row[2:0]) begin
+          tile_steps[buffer][5*row +: 5] <= in_step;
+        end
+      end
     end
     if (tile_end) begin
       tile_top[fill_buffer] <= top_plane;
