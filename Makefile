@@ -157,21 +157,23 @@ SIGNOFF_OUT := build/signoff/ci
 
 ci:
 	$(MAKE) LEVEL=fmc_slice place equivalence-place
-	$(MAKE) LEVEL=atsugi_fmc synth
+	$(MAKE) place-top
 	$(MAKE) ci-checks
 	$(MAKE) ci-signoff
 
 ci-checks:
+	python3 -m pytest -q model
 	scripts/test_checks
 	scripts/check_floorplan slice build/pnr/fmc_slice/4_place.def
+	scripts/check_floorplan top build/pnr/atsugi_fmc/4_place.def
 	scripts/check_slvt build/pnr/fmc_slice/4_place.def
-	scripts/check_slvt build/synth/atsugi_fmc/netlist.v
+	scripts/check_slvt build/pnr/atsugi_fmc/4_place.def
 
 ci-signoff:
-	signoff run signoff/fmc_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fmc_slice
-	signoff run signoff/atsugi_fmc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/atsugi_fmc
+	signoff run signoff/fmc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/fmc_slice
+	signoff run signoff/atsugi_fmc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc
 	signoff run signoff/fmc_slice.toml --early build/pnr/fmc_slice/4_place.def --out $(SIGNOFF_OUT)/fmc_slice_early
-	signoff run signoff/atsugi_fmc.toml --early build/synth/atsugi_fmc/netlist.v --out $(SIGNOFF_OUT)/atsugi_fmc_early
+	signoff run signoff/atsugi_fmc.toml --early build/pnr/atsugi_fmc/4_place.def --out $(SIGNOFF_OUT)/atsugi_fmc_early
 
 clean:
 	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)

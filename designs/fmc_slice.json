@@ -58,10 +58,11 @@
       "+test=reg_resets",
       "+test=core_reset_traffic",
       "+test=framing",
-      "+test=backpressure",
+      "+test=backpressure +seed=3",
       "+test=index_release",
-      "+test=min_resets",
-      "+test=random"
+      "+test=min_resets +seed=4",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_slice_0"
   },

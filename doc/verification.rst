@@ -1,0 +1,262 @@
+Atsugi-FMC verification
+=======================
+
+The top-level testbench ``atsugi_fmc_tb`` drives ``atsugi_fmc`` from its pins only and checks
+every output against *Atsugi-FMC interface*. It was written from that document and from the
+codec arithmetic in its section *Codec*, not from the RTL. It instantiates the design once, as
+``dut``, overrides no parameter, reads no internal signal and writes no file.
+
+Testbench
+---------
+
+The testbench consists of two files:
+
+* ``tb/atsugi_fmc_model.sv`` holds the package ``atsugi_fmc_model_pkg``. Its class
+  ``codec_model`` is our own model of the codec: input framing, mixing, rate loop, quantizer,
+  bit planes, the cut to the budget, tile assembly into beats, offsets, bursts and index entries.
+* ``tb/atsugi_fmc_tb.sv`` holds the clocks, resets, activation source, AXI slave, register
+  master and the checks.
+
+``clk`` takes its period from ``+period_ns``. ``reg_clk`` runs at 10 ns with its first edge at
+3.3 ns, so its edges walk across the core clock. Inputs are driven and outputs sampled on the
+falling edge of their own clock. One process per clock domain does all of that domain's work,
+so the handshake seen at a rising edge is known exactly.
+
+The model is fed with every beat that the design accepts. A finished tile pushes its expected
+AW bursts, W beats, index entry and tile number into queues, and each handshake on the AXI port
+is compared with the head of the queue. A commit reaches the model at the next tile boundary. A
+tile counts as old when its first beat was taken before the commit request, or when it was in
+progress then. A tile waiting at the pins that the design cannot admit (not configured yet, or
+the block full with writes stalled) counts as new. Commits in the runs are placed so that no
+other case arises: the request goes out within the first 12 beats of a tile, or with the source
+paused at a tile boundary.
+
+The register master serves one access at a time from a single process and keeps the four-phase
+handshake of *Atsugi-FMC interface*, section *Register port*. Reads are compared with what the
+testbench knows at the request and at the acknowledge: exact values for shadows, ``COMMIT`` and
+unlisted addresses, and a range for counters that traffic can move during the access.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+   * - ``act_ready``
+     - Low in reset and until an accepted commit. No tile admitted under a new configuration
+       before the old tiles have left the block. Admission within two tiles plus the
+       ``seq_credit`` count, and below 256 unreleased index entries. At most two beats taken
+       while a short tile is padded.
+   * - ``m_axi_aw*``
+     - Address and length of every burst, format (bits 3:0 and 7:4 zero), held while
+       ``m_axi_awready`` is low, at most 16 bursts outstanding.
+   * - ``m_axi_w*``
+     - Data, strobe and ``m_axi_wlast`` of every beat, held while ``m_axi_wready`` is low, never
+       ahead of the address of its burst.
+   * - ``m_axi_bready``
+     - Low in reset and at the first edge after release, high from the fourth edge on.
+   * - ``seq_tile_done``, ``seq_tile_id``
+     - One pulse per tile, in order, within 8 cycles of the last write response, with the tile
+       number modulo 256.
+   * - ``seq_credit``
+     - Never more pulses than tiles admitted since reset, and equal counts once the block is
+       idle.
+   * - ``reg_ack``, ``reg_rdata``
+     - Rises only on a request, held until the request falls, falls within 40 ``reg_clk``
+       cycles after it, low in register reset, never from a core that has been in reset for
+       more than 40 ns. Read data of every checked register, held while ``reg_ack`` is high
+       (the master keeps ``reg_req`` up for one or two extra cycles in a quarter of the
+       accesses).
+   * - Registers
+     - Shadows, ``STATUS`` bits 0 to 4 (``block empty`` when the block is idle and when a tile
+       is certainly inside it), ``AXI_ERRORS``, ``TILE_COUNT``, ``INDEX_RELEASE`` and
+       ``INDEX`` entries.
+
+Every control output is also checked for unknown values once reset has acted, which matters
+in the four-state simulator only.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Finding or rule
+   * - ``+test=workload``
+     - 72 full-scale tiles at the 32-word budget, source always valid, AXI always ready, write
+       response after 20 cycles. Every plane word is compared. Prints the figures below.
+     - R1, R4
+   * - ``+test=cases``
+     - The 17 generated cases in ``tests/cases`` in turn, with a commit between them. The model
+       is first run on each case and compared with its vectors, then the design is compared with
+       both, beat by beat, with 10% source bubbles and 85% ready.
+     - R3, budgets 1 to 32, step index 0 and 31, zero and full-scale tiles, 4 KiB split
+   * - ``+test=layer_end``
+     - Tiles of 113 words (one slice with zero weights), a pause of 400 cycles, then a new base
+       address just below 2^40 so that addresses wrap, then a budget of 16.
+     - R2
+   * - ``+test=commit_traffic``
+     - New weights, budget and base committed with writes stalled, tiles in the block and the
+       next tile waiting at the pins. Then a commit inside a tile under random traffic, and a
+       repeated commit at full rate.
+     - R6, S1, *Commit*
+   * - ``+test=reg_resets``
+     - ``reg_rst_n`` in each ``reg_clk`` cycle of writes and reads with traffic running.
+       ``rst_n`` at each even core cycle of a transfer (0 to 78). An access in the first cycle
+       after each reset. A commit refused until all 36 registers are written again.
+       ``reg_rst_n`` during a commit, then a read that must return its own data after the
+       commit.
+     - R5, S3, S5, *Reset behaviour*
+   * - ``+test=core_reset_traffic``
+     - ``rst_n`` in mid-burst and at beat 30 of a tile, twice each, then a new configuration
+       and a clean layer.
+     - R7
+   * - ``+test=framing``
+     - ``act_last`` on beats 0, 10, 31 and 62, and missing on beat 63 with 1 or 5 dropped beats
+       after it, with and without bubbles. ``STATUS.framing_error`` set and cleared.
+     - R7, S6, *Activation input*
+   * - ``+test=backpressure +seed=3``
+     - Random AW and W ready, write responses after 1 to 60 cycles, 5 to 30% error responses,
+       source bubbles. A phase with responses after 300 to 400 cycles reaches 16 outstanding
+       bursts. A base of ``0x12345F90`` splits bursts at 4 KiB. ``AXI_ERRORS`` counted and
+       cleared.
+     - S2, *AXI4 write master*
+   * - ``+test=index_release``
+     - Admission stops at 256 unreleased entries and resumes after ``INDEX_RELEASE``. Entries
+       read at walking-one and walking-zero addresses. A release past the written entries is
+       clamped. Releases racing index writes. A commit releases all.
+     - S4, *Ordering on shared resources*
+   * - ``+test=min_resets +seed=4``
+     - Both resets at their minimum length (16 ``clk`` and 4 ``reg_clk`` cycles) from a random
+       start, together with a random skew, and alone. Both together at each odd core cycle of
+       a write (1 to 75). Control outputs at their reset values.
+     - R8
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Ten phases of random configuration, traffic, backpressure, error responses, register
+       reads, releases and commits inside tiles or between them.
+     - All
+
+Each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the number of errors. A watchdog
+stops a run at about twice the cycles that it needs.
+
+Figures
+-------
+
+The workload prints three figures, each measured from the first to the last beat on its
+interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Result
+   * - ``act_bytes_per_cycle``
+     - 32 bytes per accepted input beat, over the cycles from the first to the last beat
+     - 32.000
+   * - ``axi_bytes_per_cycle``
+     - Set strobe bits of every W beat, over the same span on the W channel
+     - 16.000
+   * - ``cycles``
+     - Core cycles of the whole run (printed by every run)
+     - 9,822
+
+The run fails below 31 and 15.5 bytes per cycle, because the block must take one beat and write
+one beat in every cycle at the largest budget.
+
+Running
+-------
+
+The sign-off bench check builds the testbench with Verilator (``--binary --timing``) and runs it
+from the project root once for each entry, with ``+period_ns`` last. By hand, with the design
+files of ``designs/atsugi_fmc.json`` in their order (``DESIGN_FILES`` below), the macro models in
+``rtl/models`` and the standard cell models of the PDK::
+
+   cells=$(for f in $FLOW_HOME/platforms/asap7/verilog/stdcell/*RVT_TT*.v; do echo -v $f; done)
+   verilator --binary --timing -j 4 --top-module atsugi_fmc_tb -Mdir build/bench/obj \
+       $cells rtl/models/*.sv $DESIGN_FILES tb/atsugi_fmc_model.sv tb/atsugi_fmc_tb.sv
+   build/bench/obj/Vatsugi_fmc_tb +test=random +seed=1 +period_ns=0.9375
+
+``+selfcheck`` flips bit 0 of the first expected W beat and of the first register read. It is
+used by hand only. Every one of the 12 runs was seen to fail with it, on the first W beat or on
+the first register read, whichever came first.
+
+Results
+-------
+
+All 12 runs pass against the RTL in Verilator and in the four-state simulator. ``min_resets``
+also passes from random flop values (``+verilator+rand+reset+2`` and the four-state
+simulator's random two-state start). Times are single-thread Verilator runs on the build
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Seconds
+   * - ``workload``
+     - 9,822
+     - 1.1
+   * - ``cases``
+     - 63,798
+     - 6.3
+   * - ``layer_end``
+     - 10,611
+     - 1.1
+   * - ``commit_traffic``
+     - 13,223
+     - 1.2
+   * - ``reg_resets``
+     - 31,687
+     - 3.1
+   * - ``core_reset_traffic``
+     - 27,167
+     - 2.7
+   * - ``framing``
+     - 6,069
+     - 0.6
+   * - ``backpressure``
+     - 18,447
+     - 1.7
+   * - ``index_release``
+     - 27,892
+     - 2.7
+   * - ``min_resets``
+     - 22,615
+     - 2.1
+   * - ``random`` (seed 1)
+     - 14,481
+     - 1.5
+   * - ``random`` (seed 2)
+     - 26,410
+     - 2.6
+
+The 12 runs take 26.8 s together. The model agrees with the vectors of all 17 cases. Other
+seeds of ``random``, ``backpressure``, ``min_resets`` and the directed runs also pass.
+
+Eight faults were put into copies of the RTL by hand to see that the checks bite. Seven were
+caught: a missing release clamp (``index_release``), ``seq_credit`` stuck low (every run), a
+strobe stuck at ``16'hFFFF`` (``cases``, ``commit_traffic``, ``layer_end``), no split at 4 KiB
+(nine runs), a long tile not dropped (``cases``, ``framing``), a register request started while
+the core is busy (``reg_resets``) and ``reg_ack`` falling while ``reg_req`` is high (every run).
+``AXI_ERRORS`` saturating at 65,534 survived, as noted below.
+
+Not covered
+-----------
+
+* ``AXI_ERRORS`` saturation at 65,535 and the wrap of ``TILE_COUNT`` and of the 24-bit tile
+  offset need far more tiles than a run can take. A mutant that saturates one count early
+  survives.
+* The limit of 8 tiles between admission and address issue is not seen at the pins and is not
+  checked.
+* An ``INDEX`` read in the very cycle of the index write is not aimed at. Reads during traffic
+  only touch entries whose tile has started on W.
+* ``act_ready`` during padding is held to at most two accepted beats, which allows a two-entry
+  skid buffer. The exact cycle where it falls is not checked.
+* Scan ports are held at zero (``scan_en`` and ``test_mode`` low). Scan shift has its own
+  simulation.
