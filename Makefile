@@ -6,6 +6,7 @@ space := $(subst ,, )
 include flow/settings.mk
 include flow/$(LEVEL).mk
 include tools/tools.mk
+-include tools/checks.mk
 
 SYNTH_DIR := build/synth/$(LEVEL)
 PNR_DIR := build/pnr/$(LEVEL)

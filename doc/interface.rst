@@ -71,7 +71,7 @@ these hold:
 * a configuration is committed and no commit is in progress;
 * every slice holds a free tile buffer (see ``seq_credit``);
 * fewer than 8 tiles are between admission and the issue of their write addresses;
-* fewer than 256 index entries are unreleased (see ``INDEX_RELEASE``).
+* fewer than 256 tiles have been admitted and not yet released (see ``INDEX_RELEASE``).
 
 Inside an admitted tile ``act_ready`` stays high, except while a short tile is padded.
 
@@ -189,7 +189,8 @@ about six ``reg_clk`` cycles, and a commit takes as long as the block needs to e
 Register map
 ------------
 
-Unlisted addresses read as zero and ignore writes.
+Unlisted addresses read as zero and ignore writes. Bits outside a register's fields read
+as zero.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-include = "signoff/atsugi_fmc.limits.toml"
+include = ["signoff/atsugi_fmc.limits.toml", "signoff/atsugi_fmc.bench.toml"]
 design = "designs/atsugi_fmc.json"
 
 [files]

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are in picoseconds at the SS corner
+with 5% derate and the specification's uncertainty. Placement figures use ideal clocks, so
+hold is not judged before the clock tree. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - p1
+     - ``fmc_slice``
+     - placement
+     - +44.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 4,574
+     - ``p1_first_placement.rst``
+   * - p1
+     - ``atsugi_fmc``
+     - placement
+     - +78.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - see record
+     - ``p1_first_placement.rst``
