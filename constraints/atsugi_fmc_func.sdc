@@ -70,9 +70,11 @@ set_output_delay {*}$register_side -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN
-set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
-# The chains carry test data only in shift mode. Here scan_in reaches only deselected scan
-# inputs and scan_out repeats a functional register, so neither is timed against clk.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The tester holds the chains still in functional mode. Their pins take a nominal 400 ps, so
+# that chain ends stay timed and get hold repair in this mode as well.
+set scan_in_ports [get_ports {scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 400 $scan_in_ports
+set_input_delay {*}$core -min 0 $scan_in_ports
+set_output_delay {*}$core -max 400 $scan_out_ports
+set_output_delay {*}$core -min 0 $scan_out_ports

@@ -33,9 +33,11 @@ set_output_delay {*}$core -max 560 $slice_out
 set_output_delay {*}$core -min 0 $slice_out
 
 # SCAN
-set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
-# The chains carry test data only in shift mode. Here scan_in reaches only deselected scan
-# inputs and scan_out repeats a functional register, so neither is timed against clk.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains are held still in functional mode, and their pins take the same share of the
+# period as the other slice pins, so that chain ends stay timed and get hold repair.
+set scan_in_ports [get_ports {scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 560 $scan_in_ports
+set_input_delay {*}$core -min 0 $scan_in_ports
+set_output_delay {*}$core -max 560 $scan_out_ports
+set_output_delay {*}$core -min 0 $scan_out_ports
