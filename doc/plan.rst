@@ -591,35 +591,57 @@ Cells
 
    * - Unit
      - Cells (estimate)
+     - First synthesis
    * - Mixing array (2 groups)
      - 10,500
+     - 11,682
    * - Rate loop and row delay
      - 3,000
+     - 2,511
    * - Quantizer
      - 4,500
+     - 4,253
    * - Packer with both row registers
      - 6,500
+     - 2,966
    * - Slice control and configuration
      - 2,500
+     - 353
    * - **Slice total**
      - **27,000**
+     - **21,149**
    * - Input, framing and broadcast
      - 4,000
+     - 3,759
    * - Drain pipelines and FIFO control
      - 2,500
+     - 2,256
    * - Merge and aligner
      - 3,000
+     - 3,504
    * - AXI master and length table
      - 2,500
+     - 2,277
    * - Register block and index
      - 2,500
+     - 4,265
    * - Test
      - 1,500
+     - not inserted yet
    * - **Top total**
      - **16,000**
+     - **16,415**
 
-The block total is 4 x 27,000 + 16,000 = 124,000 cells, before the hold cells above. The counts
-are checked at the first synthesis.
+The first synthesis (run p1 in the run table) gave 21,149 cells per slice and 16,415 at the top,
+so the block is about 101,000 cells before scan and hold cells, against the 124,000 planned.
+The unit figures come from the hierarchical synthesis that kept each unit apart, and the
+totals from the flow's flat synthesis, so the columns do not add up exactly. The slice is
+smaller than planned because the corner turn writes plane words straight from its second row
+register, and the planes live in the tile buffers rather than in flip-flops. ``GROUPS`` stays
+at 2: a single group would remove about 5,800 cells and move the slice further from the plan,
+and the block's 32 bytes per cycle need both groups. We therefore correct the planned slice
+size to about 21,000 cells and the block to about 101,000. No logic was added or removed to
+approach the first estimate.
 
 Revision B
 ----------
