@@ -77,6 +77,12 @@ Checks
 Every control output is also checked for unknown values once reset has acted, which matters
 in the four-state simulator only.
 
+No output is judged before a reset has acted. Gate-level runs start the netlist and the
+testbench's own variables from random values, so the flags and edge counters that decide this,
+the cycle counter, the watchdog limit and both clocks take their first values in their
+declarations. The clocks start low, so no edge can come at time zero before the testbench has
+set itself up.
+
 Runs
 ----
 
@@ -88,7 +94,8 @@ Runs
      - Finding or rule
    * - ``+test=workload``
      - 72 full-scale tiles at the 32-word budget, source always valid, AXI always ready, write
-       response after 20 cycles. Every plane word is compared. Prints the figures below.
+       response after 20 cycles. Every plane word is compared. Prints the figures below and
+       checks the AXI rate over the first 16 tiles as well.
      - R1, R4
    * - ``+test=cases``
      - The 17 generated cases in ``tests/cases`` in turn, with a commit between them. The model
@@ -97,10 +104,14 @@ Runs
      - R3, budgets 1 to 32, step index 0 and 31, zero and full-scale tiles, 4 KiB split
    * - ``+test=layer_end``
      - Tiles of 113 words (one slice with zero weights), a pause of 400 cycles, then a new base
-       address just below 2^40 so that addresses wrap, then a budget of 16.
-     - R2
+       address just below 2^40 so that addresses wrap, then a budget of 16. Last, one tap per
+       output with weights 16 to 19 and inputs of 56 to 128 in magnitude, committed at step
+       indices 0, 3 and 6, so that levels fall on both sides of the clamp at 127.
+     - R2, *Codec*
    * - ``+test=commit_traffic``
-     - New weights, budget and base committed with writes stalled, tiles in the block and the
+     - Only slice 2 has weights at first, so its streams are 32 words against 17 in the other
+       slices, and its FIFO fills first while writes are stalled. Admission must wait for its tile
+       buffers. New weights, budget and base are then committed with tiles in the block and the
        next tile waiting at the pins. Then a commit inside a tile under random traffic, and a
        repeated commit at full rate.
      - R6, S1, *Commit*
@@ -165,8 +176,12 @@ interface:
      - Core cycles of the whole run (printed by every run)
      - 9,822
 
-The run fails below 31 and 15.5 bytes per cycle, because the block must take one beat and write
-one beat in every cycle at the largest budget.
+The run fails below 31.9 and 15.9 bytes per cycle, the specification's floors for the two figures.
+The block must take one beat and write one beat in every cycle at the largest budget, so the AXI
+floor also applies over the first 16 tiles alone (1,024 beats, measured from the first W beat).
+Over the whole run a slow start would be hidden: a merge that begins a tile before all four
+streams are in the FIFOs leaves gaps in the first tiles and still measures 15.96 over 72 tiles,
+but 15.8 over the first 16.
 
 Running
 -------
@@ -206,11 +221,11 @@ machine.
      - 63,798
      - 6.3
    * - ``layer_end``
-     - 10,611
-     - 1.1
+     - 14,864
+     - 1.5
    * - ``commit_traffic``
-     - 13,223
-     - 1.2
+     - 13,031
+     - 1.4
    * - ``reg_resets``
      - 31,687
      - 3.1
@@ -236,7 +251,7 @@ machine.
      - 26,410
      - 2.6
 
-The 12 runs take 26.8 s together. The model agrees with the vectors of all 17 cases. Other
+The sign-off bench check gives 14.4 s of simulation for the 12 runs, with two runs at a time. The model agrees with the vectors of all 17 cases. Other
 seeds of ``random``, ``backpressure``, ``min_resets`` and the directed runs also pass.
 
 Eight faults were put into copies of the RTL by hand to see that the checks bite. Seven were
@@ -245,6 +260,79 @@ strobe stuck at ``16'hFFFF`` (``cases``, ``commit_traffic``, ``layer_end``), no 
 (nine runs), a long tile not dropped (``cases``, ``framing``), a register request started while
 the core is busy (``reg_resets``) and ``reg_ack`` falling while ``reg_req`` is high (every run).
 ``AXI_ERRORS`` saturating at 65,534 survived, as noted below.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, at
+each level. The slice level draws inside ``u_slice_0`` and runs the same 12 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+   * - ``atsugi_fmc``
+     - 26 of 30 (86.7%)
+     - 20 of 20
+   * - ``fmc_slice``
+     - 28 of 30 (93.3%)
+     - 16 of 20 (80%)
+
+Two top-level survivors were caught by sharper runs. A merge that starts a tile before all four
+streams are in its FIFOs leaves gaps on W that the whole workload averages away, so the AXI
+rate is also checked over the first 16 tiles. A slice credit counter that leaves reset with one
+credit too many in slice 2 overfills that slice only when its streams are longer than the
+others and writes are stalled, which ``commit_traffic`` now sets up.
+
+The survivors left change nothing at the pins that the specification fixes:
+
+* ``slice_idle`` without the pipeline and rate-loop terms (top 2, slice 107) or without one
+  ``buffer_full`` bit of the packer (top 5). The commit reads ``slice_idle`` only once
+  ``STATUS.block_empty`` is high, or during the table rebuild, and in both cases no tile is in
+  a slice.
+* A first beat taken from the input buffer at a tile boundary without the admission check
+  (top 13). Such a beat only waits there when it was accepted at the pins in the cycle that a
+  commit closed admission. Admitting it under the old configuration, as the mutant does, is
+  also allowed by *Commit*, because the cycle in which the commit begins is not seen at the
+  pins. The input buffer is never filled in any run for the same reason.
+* A tile-buffer read enable stuck high (top 17) or the corner-turn write address register
+  loading every cycle (slice 91). Both change only reads and writes that no output uses.
+* The clamp at level 111 instead of 127 (slice 3). Levels 112 to 127 differ only in bits 3
+  to 0, and a tile with any level of 64 or more has top plane 6, so its slice stream is cut at
+  32 words inside plane 4. Planes 3 to 0 of such a tile never leave the slice.
+* An inverted clock on the gate of one table entry (slice 7). The entry loads the same value
+  half a cycle earlier, which only timing analysis can judge.
+* A table entry enabled by its index alone (slice 95), since the index reaches that entry only
+  during a rebuild, and the top-plane register of the buffer not being filled loading every
+  cycle (slice 105), since that buffer's tile has already started to drain and its top plane was
+  taken at the start.
+
+A second draw (``--seed 2``) at the top also passes, with 26 of 30 and 19 of 20. Its survivors
+show two weak spots. The input buffer is never filled, so its read pointer stuck at zero
+survives. A merge that never clears its start flag waits for whole streams only before the first
+tile, and the FIFOs of a full-rate run hide the gaps that this leaves later. A check of gaps
+inside a tile on W would catch it, but *Atsugi-FMC interface* only says that W can move one beat
+every cycle.
+
+Gate level
+----------
+
+The gate-level runs of the synthesized top fail from three of the four starts, always in the
+first few cycles and always on an assertion inside the slice RTL (``pix_last disagrees with the
+pixel count``, and in ``min_resets`` from one start ``rate loop missed its 7-cycle bound``).
+These assertions are disabled by the slice reset, which comes through three flip-flops without
+a reset of their own, so it is random until the core reset has passed through them. In
+``min_resets`` the run starts with ``rst_n`` high and the slices run from random values until
+the first reset. No check of the testbench failed in these runs.
+
+At the slice level the runs from one start failed on ``reg_ack high in register reset`` at
+13.3 ns. When a reset is low from time zero it has no falling edge, so the synchronizer takes
+it only at the first clock edge and ``reg_ack`` is cleared one edge later. The testbench now
+judges the outputs in reset from the second edge in that case, and from the first edge after
+a reset that falls during the run, as before. With that change every run passes on the
+synthesized and the final slice netlists from all four starts.
 
 Not covered
 -----------
