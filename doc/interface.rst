@@ -273,7 +273,8 @@ A write to ``COMMIT`` is acknowledged only when the commit has finished.
 5. Admission reopens, ``STATUS.configured`` is set, and the write is acknowledged.
 
 Tiles admitted before a commit are therefore packed, addressed and indexed entirely with the
-old configuration. Register writes during a commit cannot happen, because the port serves one
+old configuration. A first beat accepted in the cycle that a commit closes admission waits
+in the input buffer and starts the first tile after the commit. Register writes during a commit cannot happen, because the port serves one
 access at a time.
 
 Reset behaviour
