@@ -1,0 +1,60 @@
+# OWN CHECKS
+# Each check reads what the flow has left and fails with "missing input" where that is not there
+# yet. The placed variants stand in until the routed netlists and parasitics exist.
+CHECKS_DIR := build/checks
+CHECK_SIMULATOR := poppy sim --threads 2 --build-threads 2 -f {files} --top {top}
+SCAN_SIMULATOR := poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
+CHECK_TIMER := laypnr -exit -no_splash -threads 2 {script}
+final_netlist = build/signoff/$1_full/OUT/layout/final.v
+final_parasitics = build/signoff/$1_full/OUT/parasitics
+placed_netlist = $(CHECKS_DIR)/$1/placed.v
+
+.PHONY: check-scan-shift check-scan-shift-placed check-four-state check-flat-timing check-flat-timing-placed \
+	check-rate-loop check-outline checks-own placed-netlists
+
+# The placed databases are read as they stand, so that no check starts a layout stage.
+placed-netlists:
+	for level in fmc_slice atsugi_fmc; do \
+		test -f build/pnr/$$level/4_place.odb || { echo "missing input build/pnr/$$level/4_place.odb"; exit 1; }; \
+		mkdir -p $(CHECKS_DIR)/$$level; \
+		ODB=build/pnr/$$level/4_place.odb NETLIST_OUT=$(CHECKS_DIR)/$$level/placed.v \
+			laypnr -exit -no_splash -threads 2 scripts/write_netlist.tcl > $(CHECKS_DIR)/$$level/placed.log 2>&1 \
+			|| { tail -5 $(CHECKS_DIR)/$$level/placed.log; exit 1; }; \
+	done
+
+# SCAN SHIFT
+check-scan-shift:
+	scripts/check_scan_shift fmc_slice --netlist $(call final_netlist,fmc_slice) \
+		--work $(CHECKS_DIR)/fmc_slice/scan_final --simulator '$(SCAN_SIMULATOR)'
+	scripts/check_scan_shift atsugi_fmc --netlist $(call final_netlist,atsugi_fmc) --slice-netlist $(call final_netlist,fmc_slice) \
+		--work $(CHECKS_DIR)/atsugi_fmc/scan_final --simulator '$(SCAN_SIMULATOR)' --seconds 3600 --slice-stand-in
+
+check-scan-shift-placed: placed-netlists
+	scripts/check_scan_shift fmc_slice --netlist $(call placed_netlist,fmc_slice) \
+		--work $(CHECKS_DIR)/fmc_slice/scan --simulator '$(SCAN_SIMULATOR)'
+	scripts/check_scan_shift atsugi_fmc --netlist $(call placed_netlist,atsugi_fmc) --slice-netlist $(call placed_netlist,fmc_slice) \
+		--work $(CHECKS_DIR)/atsugi_fmc/scan --simulator '$(SCAN_SIMULATOR)' --seconds 3600 --slice-stand-in
+
+# FOUR STATES AFTER RESET
+check-four-state:
+	scripts/check_four_state --work $(CHECKS_DIR)/four_state --simulator '$(CHECK_SIMULATOR)'
+
+# RATE LOOP
+check-rate-loop:
+	scripts/check_rate_loop --work $(CHECKS_DIR)/rate_loop --simulator '$(CHECK_SIMULATOR)'
+
+# FLAT TIMING
+check-flat-timing:
+	scripts/check_flat_timing --top-netlist $(call final_netlist,atsugi_fmc) --slice-netlist $(call final_netlist,fmc_slice) \
+		--parasitics $(call final_parasitics,atsugi_fmc) $(call final_parasitics,fmc_slice) \
+		--work $(CHECKS_DIR)/flat_final --timer '$(CHECK_TIMER)'
+
+check-flat-timing-placed: placed-netlists
+	scripts/check_flat_timing --top-netlist $(call placed_netlist,atsugi_fmc) --slice-netlist $(call placed_netlist,fmc_slice) \
+		--no-parasitics --work $(CHECKS_DIR)/flat_placed --timer '$(CHECK_TIMER)'
+
+# OUTLINE OF BOTH REVISIONS
+check-outline:
+	scripts/check_floorplan top $(firstword $(wildcard build/pnr/atsugi_fmc/final.def) build/pnr/atsugi_fmc/4_place.def)
+
+checks-own: check-outline check-four-state check-rate-loop check-flat-timing check-scan-shift
