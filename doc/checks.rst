@@ -1,0 +1,143 @@
+Own checks
+==========
+
+These checks cover what the sign-off run does not judge: scan shifting, unknown values after
+reset, timing of the top linked flat with its slices, the rate-loop bound and the outline of both
+revisions. Each one is a make target in the tool layer (see ``tools/README.rst``) that calls a
+script in ``scripts/``. A check exits 0 on a pass, 1 on a fault it found and 2 when it cannot
+run. A missing input, a missing tool, a report line that it cannot read, a crash and a time-out
+all count as failures. Scratch output goes to ``build/checks``.
+
+The routed netlists and parasitics are read from each level's sign-off output
+(``OUT/layout/final.v`` and ``OUT/parasitics/slow.spef`` and ``fast.spef``). Until they exist,
+``check-scan-shift`` and ``check-flat-timing`` stop with "missing input", and the ``-placed``
+targets run the same scripts on netlists written from the placed databases.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``check-scan-shift``
+     - Each level's netlist, the kit's cell models and the macro models
+     - Every chain traces from a ``scan_out`` port back to its own ``scan_in`` port through scan
+       flops, buffers, inverters, lockup latches and slice chains, every scan flop lies on one
+       chain and takes ``SE`` from ``scan_en`` through buffers only, and every bit shifted
+       through every chain arrives at ``scan_out`` after the traced length with the traced
+       polarity.
+   * - ``check-four-state``
+     - The RTL of the top and the kit's cell models
+     - After both resets at their minimum lengths and 400 idle cycles, no control output is
+       unknown from the 8th core cycle of reset on, ``act_ready``, ``m_axi_awvalid``,
+       ``m_axi_wvalid``, ``seq_tile_done``, ``seq_credit`` and ``reg_ack`` stay low, and
+       ``m_axi_bready`` is low in reset and high from 8 cycles after release.
+   * - ``check-flat-timing``
+     - Both netlists linked flat, both levels' parasitics (a slice's read under its instance
+       path), the NLDM libraries of every Vt and the macros' views, the ``func`` and ``shift``
+       constraints of the top
+     - Setup slack at SS and hold slack at FF are not negative in either mode, and at most 1% of
+       the nets have unannotated drivers.
+   * - ``check-rate-loop``
+     - ``rtl/fmc_slice.sv``, the RTL and the testbench's ``+test=workload`` run
+     - The slice asserts ``rate_loop_bound`` with a row end to step update lag of at most 6
+       cycles (the step register then holds the new step within 7), the workload run of the RTL
+       never fires it, and the run of a copy whose step update is 3 cycles late does.
+   * - ``check-outline``
+     - The top's DEF and ``flow/atsugi_fmc.mk``
+     - Both aspects lie within 6% of 2.5:1. Revision B's outline is revision A's less
+       ``NORTH_RESERVE`` of the height, or comes from its own DEF (``--revision-b``).
+
+Scan shift
+----------
+
+The stimulus is 16 alternating bits, then a hash of chain and cycle up to the longest chain plus
+8 bits, then a single one that leaves each chain at a cycle of its own, so a swap of two chains
+shows. ``scan_en`` and ``test_mode`` are held high, both clocks come from one source, and every
+other input is low. The simulator runs in four states, and an unknown bit at ``scan_out`` counts
+as wrong.
+
+Only the cells on scan paths are simulated: the flops, whatever drives their ``CLK``, ``SI`` and
+``SE`` pins, the lockup latches and the clock gates. Flop ``D`` pins and clock-gate enables are
+tied low. With ``SE`` high the flops never read ``D``, and the gates then stay open through
+their test enable alone. With the functional cones in, the slice took 7 minutes and the top had
+not finished after 8.
+At the top, ``--slice-stand-in`` puts shift registers of the traced lengths and polarities in
+place of the slice cells, because the slice run has already shifted through those cells.
+The copy cut to the scan paths is traced again and must hold the same chains as the netlist.
+
+Results
+-------
+
+The results below are from the placed netlists. The routed ones did not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run time
+   * - Scan shift, slice
+     - Pass. 4 chains of 1,484 flops, 1,513 bits compared on each.
+     - 3 min
+   * - Scan shift, top
+     - Pass. 7 chains of 3,632 flops and one of 3,709 (741 top flops, a lockup latch on
+       ``reg_clk`` and two slice chains), 29,133 flops in all.
+     - 5 min
+   * - Four states
+     - Pass. 393 core cycles, no unknown or wrong output.
+     - 1 s
+   * - Flat timing, ideal wires
+     - Setup passes (``func`` +83.1 ps, ``shift`` +4,823 ps). Hold fails at FF in both modes
+       (-18.75 ps, TNS -3,188 ps in ``func``). No hold repair has run before the clock tree.
+     - 11 s
+   * - Rate loop
+     - Pass. The copy 3 cycles late fired the bound 2,304 times.
+     - 20 s
+   * - Outline
+     - Pass. Revision A 2.369:1, revision B 2.632:1 (439.99 x 167.18 um).
+     - 1 s
+
+A step update only 2 cycles late is not caught, and the bench passes with it. That copy still
+updates the step register within 7 cycles, so the assertion is right to stay quiet. The RTL has
+2 cycles of margin on the bound.
+
+Seen to fail
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - Scan shift
+     - Slice netlist with the ``SI`` of ``budget_minus_one[3]`` moved to skip a flop
+     - Exit 1: 1 of 5,936 scan flops on no chain
+   * - Scan shift
+     - Slice netlist with the ``CLK`` of one scan flop tied low
+     - Exit 1: all 1,513 bits of chain 2 unknown at ``scan_out``
+   * - Scan shift
+     - A simulator command that does not exist, and a netlist that does not exist
+     - Exit 2
+   * - Four states
+     - ``fmc_input.sv`` with the reset of ``act_ready`` removed
+     - Exit 1: ``act_ready`` unknown from core cycle 8 on
+   * - Flat timing
+     - Clock periods cut by 20% (``--period-scale 0.8``)
+     - Exit 1: ``func`` setup at SS -104.4 ps, TNS -23,758 ps
+   * - Flat timing
+     - Routed netlist missing
+     - Exit 2: missing input
+   * - Rate loop
+     - ``fmc_slice.sv`` with the bound widened to 8 cycles
+     - Exit 2: the bound allows more than 7 cycles
+   * - Rate loop
+     - The copy of the rate loop 2 cycles late
+     - Exit 1: not caught, as explained above
+   * - Outline
+     - Top 455 um wide, or a revision B DEF 150 um high
+     - Exit 1 on ``aspect_revision_b`` (``scripts/test_checks``)

@@ -1,0 +1,46 @@
+# LIBRARIES
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner_tag [dict get {slow SS fast FF} $::env(CORNER)]
+foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
+    }
+}
+# The macros have a typical view only.
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# NETLISTS
+# The slice module comes from its own netlist, so the top links it flat in place of its view.
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design atsugi_fmc
+
+# PARASITICS
+proc read_parasitics {} {
+    if {$::env(TOP_SPEF) eq ""} {
+        return
+    }
+    read_spef $::env(TOP_SPEF)
+    foreach instance [lsort [get_cells u_slice_*]] {
+        read_spef -path [get_full_name $instance] $::env(SLICE_SPEF)
+    }
+}
+
+read_parasitics
+read_sdc $::env(SDC)
+# A load set by the constraints is timed from the parasitics read after it.
+read_parasitics
+
+# REPORT
+puts "flat cells [llength [get_cells -hierarchical *]] nets [llength [get_nets -hierarchical *]] slices [llength [get_cells u_slice_*]]"
+if {$::env(TOP_SPEF) ne ""} {
+    report_parasitic_annotation
+}
+set check [dict get {slow max fast min} $::env(CORNER)]
+set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
+set total [expr {[sta::total_negative_slack_cmd $check] * 1e12}]
+puts "flat result $::env(CORNER) $check wns [format %.2f $worst] tns [format %.2f $total]"
+report_checks -path_delay $check -group_path_count 3 -format end
+report_checks -path_delay $check -digits 2
