@@ -43,3 +43,10 @@ equivalence = cd $1 && eqcheck --config $2
 
 # VERSIONS
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+
+# GDS
+# The layout tool streams the routed database with the kit's cell layouts and those of the
+# blocks below it.
+# $(call gds,DATABASE,GDS,BLOCK LAYOUTS,LOG)
+gds = DATABASE=$1 GDS=$2 BLOCK_GDS="$3" laypnr --no-guess -exit -no_splash -threads $(THREADS) tools/gds.tcl > $4 2>&1 \
+    || { tail -5 $4; exit 1; }
