@@ -22,15 +22,19 @@ export RESULTS := $(CURDIR)/$(PNR_DIR)
 export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth place abstract picture equivalence-synth equivalence-place \
-	synth-slice place-slice abstract-slice equivalence-slice synth-top place-top \
-	images ci ci-checks ci-signoff clean
+.PHONY: FORCE synth place cts route gds abstract picture picture-routed equivalence-synth equivalence-place \
+	synth-slice place-slice route-slice gds-slice abstract-slice equivalence-slice synth-top place-top \
+	route-top gds-top images images-routed ci ci-checks ci-signoff clean
 
 # LEVELS
 synth-slice:
 	$(MAKE) LEVEL=fmc_slice synth
 place-slice:
 	$(MAKE) LEVEL=fmc_slice place
+route-slice:
+	$(MAKE) LEVEL=fmc_slice route
+gds-slice:
+	$(MAKE) LEVEL=fmc_slice gds
 abstract-slice:
 	$(MAKE) LEVEL=fmc_slice abstract
 equivalence-slice:
@@ -39,9 +43,16 @@ synth-top:
 	$(MAKE) LEVEL=atsugi_fmc synth
 place-top: abstract-slice
 	$(MAKE) LEVEL=atsugi_fmc place
+route-top: abstract-slice
+	$(MAKE) LEVEL=atsugi_fmc route
+gds-top: abstract-slice gds-slice
+	$(MAKE) LEVEL=atsugi_fmc gds
 images: place-slice place-top
 	$(MAKE) LEVEL=fmc_slice picture
 	$(MAKE) LEVEL=atsugi_fmc picture
+images-routed: route-slice route-top
+	$(MAKE) LEVEL=fmc_slice picture-routed
+	$(MAKE) LEVEL=atsugi_fmc picture-routed
 
 # FINGERPRINTS
 # A stage runs again only when the content of its inputs or settings changes. Each fingerprint
@@ -71,20 +82,32 @@ $(NETLIST): $(SYNTH_DIR)/netlist.hash
 FLOORPLAN_SETTINGS := TAP_CELL CORE_UTILIZATION CORE_MARGIN DIE_WIDTH DIE_HEIGHT ROW_HEIGHT SITE_WIDTH \
 	SLICE_CHANNEL NORTH_RESERVE AXI_ZONE MACRO_COLUMN_GAP SLICE_PIN_CLEARANCE MACRO_HALO \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_CELLS \
-	CELL_VTS DONT_USE_CELLS
-GRID_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO
+	CELL_VTS DONT_USE_CELLS M7_STRAP_WIDTH M7_STRAP_PITCH M7_STRAP_OFFSET
+GRID_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO M5_STRAP_PITCH M7_STRAP_WIDTH M7_STRAP_PITCH M7_STRAP_OFFSET
 SCAN_SETTINGS := SCAN_EXCLUDE
-PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS
+PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS PORT_BUFFERS
+CTS_SETTINGS := REPAIR_CORNERS MACRO_CLOCK_PINS CLOCK_TAP_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS := REPAIR_CORNERS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+FINAL_SETTINGS := REPAIR_CORNERS FILL_CELLS PHYSICAL_CELLS
+
+# Stages behind the clock tree time slow and fast together and read the SDC with the tree built.
+# Their SDC keeps hold between the two clocks, which the shift mode times from one source.
+REPAIR_SDC := $(PNR_DIR)/repair.sdc
+REPAIR_ENV := CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$(CURDIR)/$(REPAIR_SDC)
+5_cts_ENV := CORNERS="$(REPAIR_CORNERS)" SDC=$(CURDIR)/$(REPAIR_SDC)
+6_groute_ENV := $(REPAIR_ENV)
+7_droute_ENV := $(REPAIR_ENV)
+8_final_ENV := $(REPAIR_ENV)
 
 # $(call stage,STAGE,PREVIOUS FINGERPRINT,PREVIOUS OUTPUT,SCRIPT,SETTINGS,SOURCED SCRIPTS,OTHER INPUTS)
 define stage
-$(PNR_DIR)/$1.hash: $2 FORCE
+$(PNR_DIR)/$1.hash: $2 $7 FORCE
 	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl),$$(call settings,$5) $$(TOOL_VERSIONS))
 
 $(PNR_DIR)/$1.odb: $(PNR_DIR)/$1.hash | $3
 	@echo "$(LEVEL) $1"
 	@start=$$$$(date +%s); \
-	STAGE=$1 PREVIOUS_STAGE=$(basename $(notdir $3)) $$(call layout,flow/$4,$(PNR_DIR)/$1.log) \
+	STAGE=$1 PREVIOUS_STAGE=$(basename $(notdir $3)) $$($1_ENV) $$(call layout,flow/$4,$(PNR_DIR)/$1.log) \
 		|| { grep -E "CHECK FAILED|Error" $(PNR_DIR)/$1.log; tail -5 $(PNR_DIR)/$1.log; exit 1; }; \
 	echo "$1 $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_DIR)/runtime.txt
 endef
@@ -95,11 +118,28 @@ $(eval $(call stage,1_floorplan,$(SYNTH_DIR)/netlist.hash,$(NETLIST),floorplan_$
 $(eval $(call stage,2_grid,$(PNR_DIR)/1_floorplan.hash,$(PNR_DIR)/1_floorplan.odb,grid_$(LEVEL).tcl,$(GRID_SETTINGS),$(STAGE_SCRIPTS)))
 $(eval $(call stage,3_scan,$(PNR_DIR)/2_grid.hash,$(PNR_DIR)/2_grid.odb,scan.tcl,$(SCAN_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl))
 $(eval $(call stage,4_place,$(PNR_DIR)/3_scan.hash,$(PNR_DIR)/3_scan.odb,place.tcl,$(PLACE_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl checks.tcl report.tcl))
+$(REPAIR_SDC): $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_false_path -hold -from \[get_clocks' $< > $@
+
+$(eval $(call stage,5_cts,$(PNR_DIR)/4_place.hash,$(PNR_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS),$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
+$(eval $(call stage,6_groute,$(PNR_DIR)/5_cts.hash,$(PNR_DIR)/5_cts.odb,global_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
+$(eval $(call stage,7_droute,$(PNR_DIR)/6_groute.hash,$(PNR_DIR)/6_groute.odb,detail_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS),$(REPAIR_SDC)))
+$(eval $(call stage,8_final,$(PNR_DIR)/7_droute.hash,$(PNR_DIR)/7_droute.odb,final.tcl,$(FINAL_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl report.tcl,$(REPAIR_SDC)))
 
 place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/8_final.odb
+
+# GDS
+# The memories have no layout of their own, and the slice's GDS goes into the top's.
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/8_final.odb $(GDS_BLOCKS)
+	$(call gds,$(PNR_DIR)/8_final.odb,$@,$(GDS_BLOCKS),$(PNR_DIR)/gds.log)
 
 # SLICE ABSTRACT
-# Each timing view is written in a session of its own corner, from constraints without the
+# The views are written from the routed slice with its extracted parasitics. Each timing view is written in a session of its own corner, from constraints without the
 # driving cell, which would otherwise be counted into every arc.
 ABSTRACT_CORNERS := slow typical fast
 abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(PNR_DIR)/$(LEVEL)_$(corner).lib) $(PNR_DIR)/$(LEVEL).lef
@@ -107,8 +147,8 @@ abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(PNR_DIR)/$(LEVEL)_$(corner).lib
 $(PNR_DIR)/abstract.sdc: $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(PNR_DIR)/$(LEVEL)_%.lib: $(PNR_DIR)/4_place.odb $(PNR_DIR)/abstract.sdc flow/abstract.tcl
-	CORNER=$* STAGE=abstract PREVIOUS_STAGE=4_place $(call layout,flow/abstract.tcl,$(PNR_DIR)/abstract_$*.log)
+$(PNR_DIR)/$(LEVEL)_%.lib: $(PNR_DIR)/8_final.odb $(PNR_DIR)/abstract.sdc flow/abstract.tcl
+	CORNER=$* STAGE=abstract PREVIOUS_STAGE=8_final $(call layout,flow/abstract.tcl,$(PNR_DIR)/abstract_$*.log)
 
 $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/$(LEVEL)_slow.lib
 
@@ -144,12 +184,19 @@ equivalence-place: $(PNR_DIR)/4_place.odb
 
 # PICTURES
 picture: doc/images/$(LEVEL)_placed.png
+picture-routed: doc/images/$(LEVEL)_routed.png
 
 doc/images/$(LEVEL)_placed.png: $(PNR_DIR)/4_place.odb flow/picture.tcl flow/$(LEVEL).mk
 	mkdir -p doc/images
-	STAGE=4_place IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=$(IMAGE_DENSITY) QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	STAGE=4_place IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=$(IMAGE_DENSITY) IMAGE_WIRES=0 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/picture.log; exit 1; }
+
+doc/images/$(LEVEL)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(LEVEL).mk
+	mkdir -p doc/images
+	STAGE=8_final IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=0 IMAGE_WIRES=1 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/picture_routed.log; exit 1; }
 
 # CI
 # The slice runs through placement and equivalence, the top through synthesis, and both levels

@@ -1,13 +1,13 @@
 Atsugi-FMC flow
 ===============
 
-The block is implemented at two levels. The slice ``fmc_slice`` is synthesized, floorplanned and
-placed on its own, and its LEF and timing views stand for ``u_slice_0`` to ``u_slice_3`` at the
-top ``atsugi_fmc``. Each level runs the same stages. Synthesis writes a netlist, and the layout
-stages in ``flow/`` take it through floorplan, power grid, scan swap and placement with timing
-repair. Every stage saves a database and a DEF, so that the clock tree, routing and sign-off
-steps can continue from the last one. The tool at each step and its version are listed in the
-tools README.
+The block is implemented at two levels. The slice ``fmc_slice`` is synthesized and laid out to
+GDS on its own, and its LEF, timing views and GDS stand for ``u_slice_0`` to ``u_slice_3`` at
+the top ``atsugi_fmc``. Each level runs the same stages. Synthesis writes a netlist, and the
+layout stages in ``flow/`` take it through floorplan, power grid, scan swap, placement, clock
+tree, global and detailed routing and fill. Every stage saves a database and a DEF, so that a
+change reruns only the stages after it. The tool at each step and its version are listed in
+the tools README.
 
 Running
 -------
@@ -19,28 +19,31 @@ Running
      - Result
    * - ``make synth-slice``, ``make synth-top``
      - ``build/synth/<level>/netlist.v``
-   * - ``make place-slice``
-     - ``build/pnr/fmc_slice/4_place.odb`` and ``.def``
+   * - ``make place-slice``, ``make place-top``
+     - ``build/pnr/<level>/4_place.odb`` and ``.def``
+   * - ``make route-slice``, ``make route-top``
+     - ``build/pnr/<level>/8_final.odb``, ``.def``, ``.v``, ``.spef`` and ``scan_chains.txt``
+   * - ``make gds-slice``, ``make gds-top``
+     - ``build/pnr/<level>/final.gds``, the top with the slice's GDS inside
    * - ``make abstract-slice``
-     - ``build/pnr/fmc_slice/fmc_slice.lef`` and ``fmc_slice_{slow,typical,fast}.lib``
-   * - ``make place-top``
-     - ``build/pnr/atsugi_fmc/4_place.odb`` and ``.def``, after the slice views
+     - ``build/pnr/fmc_slice/fmc_slice.lef`` and ``fmc_slice_{slow,typical,fast}.lib``, from the
+       routed slice
    * - ``make equivalence-slice``
      - Equivalence of the synthesized and the placed slice against the RTL
-   * - ``make images``
-     - ``doc/images/fmc_slice_placed.png`` and ``atsugi_fmc_placed.png``
+   * - ``make images``, ``make images-routed``
+     - ``doc/images/<level>_placed.png`` and ``<level>_routed.png``
    * - ``make ci``
-     - The slice through placement and equivalence, the top through synthesis, the own
+     - The slice through placement and equivalence, the top through placement, the own
        checks in ``scripts/`` and the sign-off groups that need no layout
 
-Any stage can also be asked for by its file, as in
-``make LEVEL=atsugi_fmc build/pnr/atsugi_fmc/2_grid.odb``.
+Every target of the top needs the slice views, so it routes the slice first. Any stage can also
+be asked for by its file, as in ``make LEVEL=atsugi_fmc build/pnr/atsugi_fmc/6_groute.odb``.
 
 A stage runs again only when the content of its inputs changes, not their dates. Each stage has
 a fingerprint file (``<stage>.hash``) that holds a hash of its scripts, its settings from
 ``flow/settings.mk`` and ``flow/<level>.mk``, the SDC, the tool versions and the fingerprint of
 the stage before it. Make rewrites the fingerprint only when the hash changes, so an edit of the
-placement density reruns placement alone, and an RTL edit reruns everything from synthesis. Every
+routing settings reruns routing alone, and an RTL edit reruns everything from synthesis. Every
 file under ``build/`` is made from the committed files.
 
 Stages
@@ -63,31 +66,52 @@ Stages
      - ``floorplan_<level>.tcl``
      - Outline, rows, tracks, macros, blockages, pins
      - 2 s
-     - 2 s
+     - 5 s
    * - ``2_grid``
      - ``grid_<level>.tcl``
      - Taps and end caps, power grid, grid check
      - 1 s
-     - 2 s
+     - 4 s
    * - ``3_scan``
      - ``scan.tcl``
      - DFFHQN swapped for SDFH
      - 1 s
-     - 1 s
+     - 4 s
    * - ``4_place``
      - ``place.tcl``
-     - Timing-driven global placement, chain stitching, repair, detailed placement, checks
+     - Timing-driven global placement, chain stitching, port buffers, repair, detailed
+       placement, checks
+     - 22 s
+     - 40 s
+   * - ``5_cts``
+     - ``cts.tcl``, ``clock_taps.tcl``
+     - Clock tree, memory clock taps, SDC read again, setup and hold repair
+     - 20 s
+     - 56 s
+   * - ``6_groute``
+     - ``global_route.tcl``
+     - Global route, repair on routes, incremental route
+     - 11 s
+     - 59 s
+   * - ``7_droute``
+     - ``detail_route.tcl``
+     - Detailed route, antenna check
      - 9 s
-     - 13 s
+     - 22 s
+   * - ``8_final``
+     - ``final.tcl``
+     - Fillers, netlist, chain order, extraction, reports
+     - 7 s
+     - 15 s
+   * - GDS
+     - ``tools/gds.tcl``
+     - Cells' GDS merged, the slice's into the top's
+     - 5 s
+     - 30 s
    * - Views
      - ``abstract.tcl``
-     - LEF and one timing view per corner
-     - 3 x 2 s
-     -
-   * - Equivalence
-     - ``equivalence_netlist.tcl``
-     - Placed netlist against the RTL, ``scan_en`` held low
-     - 12 s
+     - LEF and one timing view per corner, from the routed slice
+     - 3 x 3 s
      -
 
 Run times are wall-clock times on 8 threads. Every layout run is pinned to 8 threads
@@ -137,20 +161,20 @@ before it sizes the core.
    * - Item
      - Area (um\ :sup:`2`)
    * - Cells from synthesis
-     - 3,421.8
+     - 3,421.1
    * - Scan growth, 5,936 flops
      - 432.7
    * - Two ``fakeregfile_128x64``, 8.36 x 33.6 um each
      - 561.8
    * - Sum
-     - 4,416.3
+     - 4,415.6
    * - Core at 47%
-     - 9,396.4
+     - 9,395.0
 
-The square root of the core area is 96.93 um. The height is rounded up to 360 rows of 0.27 um
-(97.20 um), and the width to whole sites of 0.054 um for the same area (96.714 um). A margin of
-1.08 um on each side gives a die of 98.874 x 99.36 um, 0.995:1. The stage recomputes these
-figures from each new netlist and prints them in its log.
+The square root of the core area is 96.93 um, which is exactly 359 rows of 0.27 um, and the
+width of whole sites of 0.054 um for the same area is also 96.93 um. A margin of 1.08 um on each
+side gives a square die of 99.09 x 99.09 um. The stage recomputes these figures from each new
+netlist and prints them in its log.
 
 * The two tile buffers stand flush with the east edge of the core, stacked around its middle, in
   R0. Their pins are on the west edge in M4, so they face the corner turn. The stack starts on a
@@ -173,19 +197,19 @@ The top outline is 440 x 186 um nominal, rounded down to whole sites and rows of
    * - Item
      - Figure
    * - Slices
-     - 4 x 98.874 = 395.5 um
-   * - Channels
-     - 3 x 9.99 um
+     - 4 x 99.09 = 396.36 um
+   * - Channels, with the slices on multiples of 0.432 um
+     - 9.774, 10.206 and 9.774 um
    * - Gaps to the west and east edges
-     - 7.34 and 7.16 um
+     - 6.91 and 6.97 um
    * - Slice row height
-     - 1.08 + 99.36 = 100.44 um
+     - 1.08 + 99.09 = 100.17 um
    * - Strip for the top's logic
-     - 185.76 - 100.44 = 85.32 um
+     - 185.76 - 100.17 = 85.59 um
    * - Ceiling for west and east pins and macros (90%)
      - 167.18 um
 
-The strip is 2.7 um lower than the plan's 88 um, because the slice came out 99.36 um tall rather
+The strip is 2.4 um lower than the plan's 88 um, because the slice came out 99.09 um tall rather
 than 96 um. A slice taller than about 102.5 um would no longer leave 10 um channels in 440 um.
 
 * The slices stand on the south edge of the core, ``u_slice_0`` in the west, in R0. Their x
@@ -193,9 +217,10 @@ than 96 um. A slice taller than about 102.5 um would no longer leave 10 um chann
   lie on the top's tracks.
 * Hard placement blockages cover the channels and the two edge gaps up to the top of the
   slices, so that no cell is placed there. The blockages stop short of the row ends, where the
-  grid stage puts its end caps. The flow inserts no port buffers, so nothing is placed there.
+  grid stage puts its end caps. The port buffers of the south pins are therefore placed in the
+  strip above the channel.
 * The eight ``fakeregfile_64x64`` stand in four columns of two (one column per slice, banks 0 and
-  1 stacked) and the ``fakeram7_256x32`` in a fifth column to their west, nearest the register
+  1 stacked, the upper one on the next multiple of 2.16 um) and the ``fakeram7_256x32`` in a fifth column to their west, nearest the register
   block. All are in R0 with their pins facing west to the merge. Columns are 6 um apart, and the
   bank leaves a 12 um zone at the east edge for the AXI output registers.
 * The bank starts 6 um above the slices, clear of the north pins of ``u_slice_3`` under it. The
@@ -204,7 +229,7 @@ than 96 um. A slice taller than about 102.5 um would no longer leave 10 um chann
   the slices and the ceiling, in M4 and M6. ``clk`` and ``rst_n`` are on the north edge within
   5 um of its middle, and the sequencer pins on the north edge east of them. The register-port,
   ``reg_clk``, ``reg_rst_n`` and test pins are on the south edge at the channel between
-  ``u_slice_1`` and ``u_slice_2``, in M5 and M7.
+  ``u_slice_1`` and ``u_slice_2``, in M5 and M7, clear of the M7 straps (see Routing).
 * Signals use M2 to M7.
 
 Power grid
@@ -271,49 +296,144 @@ Placement and repair run at the slow corner with the platform's wire values, and
 #. Timing-driven global placement at a target density of 0.62, with one site of padding on each
    side of every cell.
 #. Scan chains stitched in placed order.
+#. In the slice, a buffer on every port (``PORT_BUFFERS``), because sign-off asks for one at
+   each port that switches and repair leaves some ports straight on their logic. The top keeps
+   its ports as they are, since its south pins sit in a blocked channel.
 #. ``repair_design``, detailed placement and mirroring.
 #. ``repair_timing`` for setup with RVT and LVT, then detailed placement.
 #. If setup still fails, SLVT is freed and ``repair_timing`` runs again. The stage fails if SLVT
    passes 28% of the cells.
 
+Clock tree
+----------
+
+From the clock tree on, every stage loads the slow and the fast corner together, so that setup
+is repaired at SS and hold at FF. The memories have a typical view only, which stands for both.
+
+#. The memories' clock pins are taken off the clock. The tree builder would otherwise put them
+   on a tree of their own, clocked well apart from the flops that drive and read them.
+#. ``clock_tree_synthesis`` builds the tree from ``BUFx4``, ``BUFx6f``, ``BUFx8`` and
+   ``BUFx12f`` (RVT), with ``BUFx12f`` at the root, a skew limit of 30 ps and a slew aim of
+   60 ps. Clock wires are estimated with M5's values, because the platform's clock value is
+   that of M2 and the tree is routed on M4 and above.
+#. Each memory gets a ``BUFx4`` of its own, fed from the input net of the leaf buffer nearest
+   to it. The memory clock then leads the flops around it by the difference of the two buffers,
+   which helps hold into the memory. Two other taps were tried. Hung straight on the net above
+   the leaves, the memory pins slowed that level of the tree by up to 100 ps. Hung on a leaf
+   net, they took the clock slew at 50 flop pins of the slice to 97 ps at TT, against the limit
+   of 60 ps.
+#. ``repair_clock_tree`` evens out the tree with the taps in place.
+#. ``::clock_tree_built`` is set and the SDC is read again. The port budgets then count from
+   the register nearest the mean clock arrival, which exists only now.
+#. ``repair_design``, ``repair_timing`` for setup and for hold with a 10 ps hold margin, and
+   detailed placement. SLVT is freed only if setup still fails.
+
+The slice's clock gates keep their test enable on ``scan_en`` and their reset-qualified enable
+as the RTL builds them. The tree balances the gated branches against the free ones. At the top,
+the tree starts at the ``clk`` pin in the middle of the north edge and balances the top's
+registers to each slice's clock pin, whose timing view carries the slice's own insertion delay
+(about 190 to 290 ps at SS). ``reg_clk`` gets a tree of its own from the south edge.
+
+Hold buffers are far above the plan's budget of one per memory input (about 160 per slice and
+670 at the top). Most of them sit on scan links, where a QN runs straight to the next SI, and on
+the top's port paths, whose minimum input delay of 0 counts from the mean clock arrival.
+
+Routing
+-------
+
+Global routing uses M2 to M6 in the slice and M2 to M7 at the top, with clock nets on M4 and
+above and a capacity adjustment of 0.25 on every layer. The stage stops on overflow. After the
+first route, ``repair_design`` and ``repair_timing`` run on the routes' parasitics inside an
+incremental session, and the changed nets are routed again.
+
+Detailed routing runs up to 64 iterations. Both levels end with no violation. The technology LEF
+has no antenna rules, so ``check_antennas`` finds nothing. Its report is kept for the record.
+
+North and south pins of the top stay clear of the M7 straps, which run to the die edge. The
+floorplan excludes 0.2 um on either side of every strap on those edges, from the strap width,
+pitch and offset that the grid stage uses (``M7_STRAP_*`` in ``flow/atsugi_fmc.mk``). With pins
+under a strap the router left shorts between three ``reg_addr`` pins and VDD.
+
+The FIFO macros are 28 um tall, which is no whole number of M4 tracks (0.048 um). The upper bank
+of each column therefore starts on the next multiple of 2.16 um, 0.08 um above the lower one, so
+that its pins lie on tracks. Stacked flush, its 416 pins had no access point.
+
+Fill, GDS and views
+-------------------
+
+The final stage fills every gap in the rows with ``FILLER`` and ``FILLERxp5`` cells of all three
+threshold voltages, writes the database and the DEF, and only then extracts parasitics with the
+platform's rules, because extraction drops the router's patches. It also writes the netlist
+without physical cells (``8_final.v``), the SPEF and the scan chain order. The reports at the
+end are taken with both corners loaded on the extracted parasitics.
+
+``scan_chains.txt`` lists each chain from its ``scan_in`` port to its ``scan_out`` port, one
+element a line: ``flop`` with the instance, ``lockup`` for the lockup latch, ``slice`` with the
+instance and the pins by which the chain enters and leaves it, and ``inverter`` for an inverter
+on a link. Buffers are left out. The trace follows a QN only into the next SI, a lockup latch,
+a slice's ``scan_in`` or a ``scan_out`` port, through buffers and inverters.
+
+The GDS merges the kit's cell layouts of all three threshold voltages, and at the top the
+slice's GDS. The memories have no layout and are allowed empty.
+
 Results
 -------
 
-Figures are after the placement stage, at SS with placement parasitics and ideal clocks. The
-top timed the slices through their placed views, which are estimates.
+Figures are from the whole sign-off runs on the first routed layouts, on extracted parasitics,
+with setup at SS and hold at FF. The top times the slices through their routed views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - WNS (ps)
-     - TNS (ps)
-     - Cells
-     - Utilization
-     - SLVT
-   * - ``fmc_slice``
-     - +44.4
+   * - Figure
+     - ``fmc_slice``
+     - ``atsugi_fmc``
+   * - Die (um)
+     - 99.09 x 99.09
+     - 439.992 x 185.76
+   * - Placed cells, without fill and taps
+     - 24,615
+     - 29,376
+   * - Cell area (um\ :sup:`2`)
+     - 4,194.6
+     - 4,141.3
+   * - Utilization
+     - 51.0%
+     - 57.1%
+   * - Setup slack, ``func``
+     - +42.9 ps
+     - +9.9 ps
+   * - Hold slack, ``func``
+     - +8.9 ps
+     - +10.1 ps
+   * - Hold slack, ``shift``
+     - +8.9 ps
+     - -118.9 ps (44 endpoints)
+   * - Mean clock latency at SS
+     - 230 ps
+     - 402 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 96.6 ps
+     - 302.1 ps
+   * - Overflow, router violations
+     - 0, 0
+     - 0, 0
+   * - DRC markers beyond those of stock blocks
      - 0
-     - 22,396
-     - 48.7%
+     - 0
+   * - Static drop (limit)
+     - 0.91% (0.75%)
+     - 15.8% (1.75%)
+   * - Power at TT
+     - 24.5 mW
+     - 173.0 mW, the slices included
+   * - SLVT
      - 0%
-   * - ``atsugi_fmc``
-     - +78.0
-     - 0
-     - 20,554
-     - 56.2%
      - 0%
 
-The target was a WNS no worse than -47 ps at each level.
-
-* The worst slice paths end in the quantizer's code register (``u_quantizer.out_code``, from
-  ``u_quantizer.product_carry`` and ``product_sum``), in the row delay and in the rate loop
-  (``u_rate_loop.row_cost``). They are logic: 17 cells, among them a chain of full adders, with
-  loads under 4 fF.
-* The worst top paths start at ports. ``m_axi_wready`` reaches ``u_merge.beats_in_flight`` and
-  ``u_axi.accepted`` through about ten cells after its 420 ps budget, and ``act_valid`` reaches
-  ``u_input.act_ready`` after its 610 ps budget. The worst path between registers ends in
-  ``u_reg_core.tiles_in_block`` with 82 ps to spare.
+The record of the run gives the failing items, their causes and the fixes that followed them.
+With those fixes the slice was laid out again, and the flow's own extraction reads +45.5 ps of
+setup and +9.8 ps of hold, with no router violation.
 
 Checks
 ------
@@ -365,16 +485,20 @@ Slice views
 -----------
 
 The slice LEF (``write_abstract_lef -bloat_occupied_layers``) and one timing view for each corner
-(slow, typical, fast) are written from the placed slice. Each view is written in a session that
-loads only its own corner, from the ``func`` SDC without its ``set_driving_cell`` line, which
-would otherwise be counted into every arc. They are estimates until the slice has a clock tree
-and routing.
+(slow, typical, fast) are written from the routed slice, with its extracted parasitics and its
+clock tree. Each view is written in a session that loads only its own corner, from the ``func``
+SDC without its ``set_driving_cell`` line, which would otherwise be counted into every arc.
 
 Open items
 ----------
 
-* Clock tree, hold repair, routing, GDS and the ``shift`` mode are not run yet. The slice views
-  come from the placed slice with ideal clocks.
-* The top netlist is not checked for equivalence. Its slices are black boxes whose scan inputs
-  the chains move, so that check needs the slices' scan pins taken off both sides first.
+* The whole sign-off runs on record are those of the first routed layouts. The memory clock
+  taps through their own buffers, the port buffers, the slice's 2.7 um M5 straps and the hold
+  repair across the two clocks came after them, and are not yet signed off.
+* The top's static drop (7.4% on VDD and 15.8% on VSS, against 1.75%) sits at the east FIFO
+  macros. Sign-off counts each of them at about 7.4 mW, the Liberty view's own power and the
+  specification's 1.5 mW together, and no VSS bump lies east of x = 400 um. The grid over the
+  macro columns has to be made denser.
+* The top netlist is not checked for equivalence in the flow. Sign-off's equivalence and RTL
+  checks fail on the 8 slice ``scan_in`` pins that the chains rewire.
 * The top's own chains are not yet balanced against the slice chains they lead into.

@@ -14,6 +14,10 @@ SLICE_VIEW_FILES := build/pnr/fmc_slice/fmc_slice.lef build/pnr/fmc_slice/fmc_sl
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export MACRO_CELLS := fmc_slice fakeregfile_64x64 fakeram7_256x32
+# The floorplan keeps north and south pins clear of these straps.
+export M7_STRAP_WIDTH := 0.544
+export M7_STRAP_PITCH := 10.8
+export M7_STRAP_OFFSET := 2.0
 
 # SCAN
 # Synchronizer first stages stay out of the chains.
@@ -23,7 +27,14 @@ SCAN_OUTPUTS := scan_out
 
 # PLACEMENT
 export PLACE_DENSITY := 0.62
+export PORT_BUFFERS := 1
 export MACRO_ORIENTATIONS := R0
+
+# CLOCK TREE
+export MACRO_CLOCK_PINS := fakeregfile_64x64/rclk fakeregfile_64x64/wclk fakeram7_256x32/clk
+
+# GDS
+GDS_BLOCKS := build/pnr/fmc_slice/final.gds
 
 # PICTURE
 IMAGE_WIDTH := 900

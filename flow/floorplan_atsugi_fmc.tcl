@@ -98,7 +98,9 @@ foreach column $columns {
     foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+        # A 28 um FIFO macro is no whole number of M4 tracks high, so the next one in the column
+        # starts on the next multiple of 2.16 um to keep its pins on tracks.
+        set y [expr {ceil(($y + [microns [[$inst getMaster] getHeight]]) / 2.16 - 1e-6) * 2.16}]
         if {$y > $ceiling} {
             error "[$inst getName] reaches above the ceiling at $ceiling um"
         }
@@ -128,6 +130,14 @@ set channel_left [expr {[lindex $slice_x 1] + $slice_width + 0.5}]
 set channel_right [expr {[lindex $slice_x 2] - 0.5}]
 set_io_pin_constraint -region bottom:$channel_left-$channel_right \
     -pin_names [port_names {reg_* scan_en test_mode scan_in[*] scan_out[*]}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+# The M7 straps of the grid run to the north and south edges, so no pin goes under one.
+set clearance [expr {$::env(M7_STRAP_WIDTH) / 2.0 + 0.2}]
+set excluded {}
+for {set x [expr {$margin + $::env(M7_STRAP_OFFSET)}]} {$x < $die_width} {set x [expr {$x + $::env(M7_STRAP_PITCH) / 2.0}]} {
+    foreach edge {top bottom} {
+        lappend excluded -exclude $edge:[expr {$x - $clearance}]-[expr {$x + $clearance}]
+    }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 {*}$excluded
 
 source $::env(FLOW_DIR)/save_stage.tcl

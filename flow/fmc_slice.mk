@@ -8,6 +8,9 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M6
 export MACRO_CELLS := fakeregfile_128x64
 
+# GRID
+export M5_STRAP_PITCH := 2.7
+
 # SCAN
 export SCAN_EXCLUDE :=
 export SCAN_CLOCKS := clk
@@ -15,8 +18,15 @@ SCAN_OUTPUTS := scan_out
 
 # PLACEMENT
 export PLACE_DENSITY := 0.62
+export PORT_BUFFERS := 1
 export MACRO_ORIENTATIONS := R0
 
+# CLOCK TREE
+export MACRO_CLOCK_PINS := fakeregfile_128x64/rclk fakeregfile_128x64/wclk
+
+# GDS
+GDS_BLOCKS :=
+
 # PICTURE
-IMAGE_WIDTH := 400
+IMAGE_WIDTH := 360
 IMAGE_DENSITY := 0

@@ -12,9 +12,14 @@ foreach macro $::env(MACRO_CELLS) {
 }
 read_def $::env(RESULTS)/$::env(STAGE).def
 
-# Supply wires hide the cells at this scale, so only cells, macros and pins are drawn.
+# Supply wires hide the cells at this scale, so only cells, macros, pins and, once routed, the
+# signal wires are drawn.
+set hidden {Nets/Power Nets/Ground Tracks/* Instances/Physical/*}
+if {!$::env(IMAGE_WIRES)} {
+    lappend hidden Layers/*
+}
 set options {}
-foreach option {Nets/Power Nets/Ground Layers/* Tracks/* Instances/Physical/*} {
+foreach option $hidden {
     lappend options -display_option [list $option false]
 }
 # At the top the cells are smaller than a pixel, so their density is drawn instead.

@@ -9,6 +9,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 stitch_scan_chains
 global_connect
 
+# PORT BUFFERS
+# Every port that switches needs a buffer of its own, and repair leaves some ports straight on
+# their logic.
+if {$::env(PORT_BUFFERS)} {
+    buffer_ports -inputs -outputs
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

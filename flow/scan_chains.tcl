@@ -186,3 +186,102 @@ proc stitch_scan_chains {} {
         puts "scan: chain $chain has [llength $members] flops of $main_clock"
     }
 }
+
+# CHAIN ORDER
+# Each chain is traced from its scan_in port through buffers, inverters and the lockup latch,
+# and each element is written on a line of its own. A slice stands for its own chain from the
+# pin it is entered by to the pin it is left by. A flop's QN also feeds functional logic, so
+# buffers and inverters count only where they lead on to the next element of the chain.
+# Inverters on the way are listed, because the polarity of every link counts in a shift test.
+proc next_on_chain {net {depth 0}} {
+    set repeaters {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        set pin_name [[$pin getMTerm] getName]
+        set master_name [$master getName]
+        if {[$master isBlock]} {
+            if {[string match {scan_in*} $pin_name]} {
+                return [list slice $inst $pin {}]
+            }
+        } elseif {[string match SDFH* $master_name] && $pin_name eq "SI"} {
+            return [list flop $inst $pin {}]
+        } elseif {[string match DLL* $master_name] && $pin_name eq "D"} {
+            return [list lockup $inst $pin {}]
+        } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+            lappend repeaters $inst
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+            return [list port $bterm {} {}]
+        }
+    }
+    if {$depth >= 100} {
+        return {}
+    }
+    foreach inst $repeaters {
+        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set step [next_on_chain [$output getNet] [expr {$depth + 1}]]
+        if {[llength $step]} {
+            lassign $step kind object pin inverters
+            if {[string match INV* [[$inst getMaster] getName]]} {
+                set inverters [linsert $inverters 0 [$inst getName]]
+            }
+            return [list $kind $object $pin $inverters]
+        }
+    }
+    return {}
+}
+
+proc write_scan_chains {file} {
+    set block [ord::get_db_block]
+    set handle [open $file w]
+    set chains [lsort -dictionary [lmap bterm [$block getBTerms] {
+        expr {[string match {scan_in\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]}
+    }]]
+    foreach name $chains {
+        regexp {\[(\d+)\]} $name -> chain
+        puts $handle "chain $chain"
+        puts $handle "scan_in $name"
+        set net [[$block findBTerm $name] getNet]
+        set flops 0
+        while 1 {
+            set step [next_on_chain $net]
+            if {![llength $step]} {
+                close $handle
+                error "scan chain $chain breaks at net [$net getName]"
+            }
+            lassign $step kind object pin inverters
+            foreach inverter $inverters {
+                puts $handle "inverter $inverter"
+            }
+            if {$kind eq "port"} {
+                puts $handle "scan_out [$object getName]"
+                break
+            }
+            if {$kind eq "slice"} {
+                set pin_name [[$pin getMTerm] getName]
+                set out_name [string map {scan_in scan_out} $pin_name]
+                puts $handle "slice [$object getName] $pin_name $out_name"
+                set net [[$object findITerm $out_name] getNet]
+            } elseif {$kind eq "flop"} {
+                puts $handle "flop [$object getName]"
+                incr flops
+                set net [[$object findITerm QN] getNet]
+            } else {
+                puts $handle "lockup [$object getName]"
+                set net [[$object findITerm Q] getNet]
+            }
+        }
+        puts $handle "end $chain $flops"
+        puts "scan: chain $chain traced, $flops flops"
+    }
+    close $handle
+}

@@ -22,3 +22,22 @@ export SLVT_SHARE_LIMIT := 0.28
 
 # SCAN
 export LOCKUP_LATCH := DLLx1_ASAP7_75t_R
+
+# CLOCK TREE AND REPAIR
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one.
+REPAIR_CORNERS := slow fast
+export CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
+export CTS_MAX_SKEW := 30
+export CTS_MAX_SLEW := 60
+export CLOCK_TAP_BUFFER := BUFx4_ASAP7_75t_R
+export HOLD_MARGIN := 10
+
+# ROUTING
+export MIN_CLOCK_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.25
+
+# FILL
+# Rows take the filler of each threshold voltage, so that every implant is continuous.
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R $(FILL_CELLS)

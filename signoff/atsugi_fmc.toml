@@ -3,7 +3,7 @@ design = "designs/atsugi_fmc.json"
 
 [files]
 synth = "build/synth/atsugi_fmc/netlist.v"
-def = "build/pnr/atsugi_fmc/final.def"
+def = "build/pnr/atsugi_fmc/8_final.def"
 gds = "build/pnr/atsugi_fmc/final.gds"
 
 [[mode]]
@@ -102,13 +102,6 @@ from = ["u_reg_core.core_rdata"]
 reason = "held while the acknowledge level is high, and loaded on reg_clk only after the synchronized acknowledge"
 
 # SCAN
-# In functional mode the chain inputs meet only deselected scan inputs, and the tester holds them.
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan data moves only with scan_en high, and every scan flop deselects it in functional mode"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -126,3 +119,16 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.4]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch on reg_clk where scan chain 7 passes from the register-port flops to the clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+         "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+         "m_axi_wstrb[0]", "m_axi_wstrb[1]", "m_axi_wstrb[2]", "m_axi_wstrb[3]",
+         "m_axi_wstrb[4]", "m_axi_wstrb[5]", "m_axi_wstrb[6]", "m_axi_wstrb[7]"]
+reason = "bursts start on 16-byte beats and hold at most 16 beats, and every beat writes at least its low 8 bytes"

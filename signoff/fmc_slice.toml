@@ -3,7 +3,7 @@ design = "designs/fmc_slice.json"
 
 [files]
 synth = "build/synth/fmc_slice/netlist.v"
-def = "build/pnr/fmc_slice/final.def"
+def = "build/pnr/fmc_slice/8_final.def"
 gds = "build/pnr/fmc_slice/final.gds"
 
 [[mode]]
@@ -52,3 +52,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["pix_last", "test_mode"]
+reason = "the slice counts its own pixels and checks pix_last only by an assertion, and it has no reset synchronizer for test_mode to bypass; both stay on the partition so that its ports match the plan"
