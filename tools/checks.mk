@@ -5,8 +5,8 @@ CHECKS_DIR := build/checks
 CHECK_SIMULATOR := poppy sim --threads 2 --build-threads 2 -f {files} --top {top}
 SCAN_SIMULATOR := poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
 CHECK_TIMER := laypnr -exit -no_splash -threads 2 {script}
-final_netlist = build/signoff/$1_full/OUT/layout/final.v
-final_parasitics = build/signoff/$1_full/OUT/parasitics
+final_netlist = build/signoff/$1_full/layout/final.v
+final_parasitics = build/signoff/$1_full/parasitics
 placed_netlist = $(CHECKS_DIR)/$1/placed.v
 
 .PHONY: check-scan-shift check-scan-shift-placed check-four-state check-flat-timing check-flat-timing-placed \
