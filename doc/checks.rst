@@ -9,7 +9,8 @@ run. A missing input, a missing tool, a report line that it cannot read, a crash
 all count as failures. Scratch output goes to ``build/checks``.
 
 The routed netlists and parasitics are read from each level's sign-off output
-(``OUT/layout/final.v`` and ``OUT/parasitics/slow.spef`` and ``fast.spef``). Until they exist,
+(``build/signoff/LEVEL_full/layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` beside
+it). Until they exist,
 ``check-scan-shift`` and ``check-flat-timing`` stop with "missing input", and the ``-placed``
 targets run the same scripts on netlists written from the placed databases.
 

@@ -161,4 +161,10 @@ exercises each case. It records coverage, not a result. Results are kept in the 
        ``act_last``, so the slices receive only whole tiles.
      - ``framing``
 
-Hold at FF in the first full pass (R11) has not been run yet.
+Hold at FF (R11) was judged in the first whole sign-off run (r1). It holds in func mode at
+both levels (+8.9 ps in the slice, +10.1 ps at the top), but the hold cells came out far over
+the budget: 1,747 in the slice and 4,560 at the top against about 160 and 670, most of them on
+scan links and on the top's port paths. The register-port crossings missed hold in shift mode
+by 118.9 ps in that run and are listed as open. All testbench runs named above pass on the RTL
+at the commit that adds this note, and every run passes on the slice's synthesized and final
+netlists in the sign-off gate-level check of r1.

@@ -656,3 +656,11 @@ floorplanned, placed, clocked and routed again, and only buffers and hold cells 
 * No shape of the block lies in the ceded strip, the power mesh included.
 
 Both revisions are signed off against the same limits.
+
+RTL freeze
+----------
+
+The RTL is frozen at its state after the first whole sign-off run (r1). From then on an RTL
+change needs a reason from a report, a review or a failing test, and its commit names that
+reason. The one RTL change that r1 already calls for is an arming of the slice assertions
+that a random start state cannot defeat, which the top's gate-level runs need.

@@ -38,3 +38,23 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - not routed
      - see record
      - ``p1_first_placement.rst``
+   * - r1
+     - ``fmc_slice``
+     - GDS, whole sign-off
+     - +42.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,194.6
+     - ``r1_first_routed.rst``
+   * - r1
+     - ``atsugi_fmc``
+     - GDS, whole sign-off
+     - +9.9
+     - 0
+     - -118.9 (shift)
+     - 0
+     - 0
+     - 4,141.3
+     - ``r1_first_routed.rst``

@@ -29,7 +29,11 @@ proc read_parasitics {} {
 }
 
 read_parasitics
+# The netlists carry their clock trees, so the constraints take port budgets from the mean
+# clock arrival and every clock is propagated.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 # A load set by the constraints is timed from the parasitics read after it.
 read_parasitics
 

@@ -7,34 +7,38 @@ and writes the packed tiles to LPDDR5X over a 128-bit AXI4 write master. It is b
 hardened slices (`fmc_slice`, eight channels each) and top logic (`atsugi_fmc`), with 17 SRAM
 macros.
 
-![Placed top, slices along the south edge](doc/images/atsugi_fmc_placed.png)
+![Routed top, slices along the south edge](doc/images/atsugi_fmc_routed.png)
 
-The design is **not signed off**. Both levels are placed at full size and meet timing at
-placement. Clock trees, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. Both levels reach GDS and have had one whole sign-off run
+(r1). The open items, with their figures and causes, are listed in `signoff/pending` and below.
+
+The RTL is frozen at commit `af2198c`, its last change. After it, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Placement figures come from run p1 at commit `2623f0d` and bench figures from commit `e78384b`;
-the run names refer to `runs/`.
+Figures of run r1 come from the layouts of commit `5f5d05f` with the sign-off command; the
+bench figures from commit `7eb3863`. The run names refer to `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | placed WNS +44.4 ps (slice), +78.0 ps (top), ideal clocks | p1 |
-| Hold at FF | 8 ps uncertainty | not judged yet (no clock tree) | |
-| Register-port clock | 10 ns, asynchronous | placed, met by over 5 ns | p1 |
-| Activation input and ready, west | 610 ps | met at placement (+80.9 ps on `act_ready`) | p1 |
-| AXI4 write, east | 420 ps in and out | met at placement (+78.0 ps from `m_axi_wready`) | p1 |
-| Sideband, north | 375 ps | met at placement | p1 |
-| Register port, south | 4.0 ns | met at placement | p1 |
-| Slice utilization | 47%, about square | 48.7% placed, 98.9 x 99.4 um | p1 |
-| Top outline | about 2.5:1, channels at most 12 um | 440.0 x 185.8 um (2.37:1; revision B 2.63:1), channels 9.8 to 10.2 um | p1 |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | set in the flow, checked on pins | p1 |
-| Static IR drop | at most 2.5% per rail (0.75% slice, 1.75% top) | not analysed yet | |
-| SLVT share | at most 28% per level | 0% at both levels | p1 |
-| Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles, held by an assertion in every bench run | bench |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | setup WNS +42.9 ps (slice), +9.9 ps (top), extracted, propagated clocks | r1 |
+| Hold at FF | 8 ps uncertainty | func: +8.9 ps (slice), +10.1 ps (top); shift: top **-118.9 ps** on 44 register-port crossing ends | r1 |
+| Flat timing across the hierarchy | same | func setup +23.1 ps, hold +2.3 ps; shift hold **-76.8 ps** at FF | r1 netlists, `make check-flat-timing` |
+| Register-port clock | 10 ns, asynchronous | met | r1 |
+| Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | against the mean clock arrival | met in both modes at both corners | r1 |
+| Clock slew at TT | at most 60 ps (ASAP7) | **96.6 ps** (slice), **302 ps** (top), at memory clock taps | r1 |
+| Slice utilization | 47%, about square | 51.0% with clock, hold and port cells; 99.09 x 99.09 um | r1 |
+| Top outline | about 2.5:1, channels at most 12 um | 439.992 x 185.760 um, 2.37:1 (revision B 2.63:1), channels 9.77 to 10.21 um | r1, `make check-outline` |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 overflow, 0 router violations, DRC and LVS clean at both levels | r1 |
+| Static IR drop | slice 0.75%, top 1.75% | **0.91%** (slice), **15.8%** on VSS (top, east FIFO macros) | r1 |
+| SLVT share | at most 28% per level | 0% at both levels | r1 |
+| Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles; assertion in every bench run, seen to fire 3 cycles late | bench, `make check-rate-loop` |
 | Input throughput | at least 31.9 bytes per cycle | 32.000 | bench `workload` |
 | AXI throughput | at least 15.9 bytes per cycle | 16.000 | bench `workload` |
-| Size | about 27,000 cells per slice, 16,000 top | 21,149 per slice, 16,415 top (`GROUPS` = 2) | p1 |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20, slice 28 of 30 and 16 of 20 | bench |
+| Coverage | 90% of lines and branches | top 99.4% and 98.2%, slice 100% and 100% | bench |
+| Size | about 27,000 cells per slice, 16,000 top | 21,149 per slice, 16,415 top after synthesis (`GROUPS` = 2) | p1 |
 
 ## Layout of the repository
 
@@ -72,5 +76,14 @@ of its inputs or settings changes.
 
 ## Open items
 
-Every known miss is listed in `signoff/pending` with its figure. At the top, the mutant bar is
-not met yet (24 of 30 caught against 26). Every check that needs a routed layout is open.
+Every known miss is listed in `signoff/pending` with its figure and cause. The main ones:
+
+- IR drop at the top's east end, where the eight FIFO macros draw about 59 mW by their Liberty
+  views and the grid over the macro columns has too few straps.
+- Clock slew at the memory clock taps and hold in shift mode on the register-port crossings.
+  The flow has fixes for both that have not yet been through a whole sign-off run.
+- The top's gate-level runs, where the slice RTL assertions fire from random starts before the
+  reset reaches the slices.
+- The top's equivalence at the eight slice scan inputs, which the chain stitching moves.
+- The hold cells, far over the plan's budget at both levels.
+- The locked size limits plan twice the specification's cell counts; our own rows record it.
