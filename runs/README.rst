@@ -58,3 +58,13 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 4,141.3
      - ``r1_first_routed.rst``
+   * - r2
+     - ``fmc_slice``
+     - GDS, whole sign-off
+     - +52.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,199.3
+     - ``r2_slice_signoff.rst``

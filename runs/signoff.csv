@@ -18,15 +18,15 @@ atsugi_fmc,wire_length_um,285822
 fmc_slice,bench_act_bytes_per_cycle,32
 fmc_slice,bench_axi_bytes_per_cycle,16
 fmc_slice,bench_cycles,9822
-fmc_slice,cell_area_um2,4194.59
+fmc_slice,cell_area_um2,4199.29
 fmc_slice,core_area_um2,9395.42
 fmc_slice,die_area_um2,9818.83
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,4
-fmc_slice,hold_slack_ns,0.008875
+fmc_slice,hold_slack_ns,0.00947
 fmc_slice,period_ns,0.9375
-fmc_slice,power_mw,24.4819
-fmc_slice,setup_slack_ns,0.042924
+fmc_slice,power_mw,24.4781
+fmc_slice,setup_slack_ns,0.052867
 fmc_slice,synth_cells,21145
 fmc_slice,timed_endpoints,24136
-fmc_slice,wire_length_um,155975
+fmc_slice,wire_length_um,157953

@@ -9,29 +9,30 @@ macros.
 
 ![Routed top, slices along the south edge](doc/images/atsugi_fmc_routed.png)
 
-The design is **not signed off**. Both levels reach GDS and have had one whole sign-off run
-(r1). The open items, with their figures and causes, are listed in `signoff/pending` and below.
+The design is **not signed off**. The slice `fmc_slice` passes a whole sign-off run (SIGNOFF
+PASS, run r2). The top `atsugi_fmc` reaches GDS and has had one whole sign-off run (r1) with
+open items, which are listed with their figures and causes in `signoff/pending` and below.
 
 The RTL is frozen at commit `af2198c`, its last change. After it, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures of run r1 come from the layouts of commit `5f5d05f` with the sign-off command; the
-bench figures from commit `7eb3863`. The run names refer to `runs/`.
+Run r1 judged layouts from the flow just before its fixes were committed in `598909b`; run r2
+judged the slice layout that `598909b` builds. Bench figures are from commit `7eb3863`. The run names refer to `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | setup WNS +42.9 ps (slice), +9.9 ps (top), extracted, propagated clocks | r1 |
-| Hold at FF | 8 ps uncertainty | func: +8.9 ps (slice), +10.1 ps (top); shift: top **-118.9 ps** on 44 register-port crossing ends | r1 |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | setup WNS +52.9 ps (slice, r2), +9.9 ps (top, r1), extracted, propagated clocks | r1, r2 |
+| Hold at FF | 8 ps uncertainty | slice +9.5 ps in both modes (r2); top func +10.1 ps, shift **-118.9 ps** on 44 register-port crossing ends (r1) | r1, r2 |
 | Flat timing across the hierarchy | same | func setup +23.1 ps, hold +2.3 ps; shift hold **-76.8 ps** at FF | r1 netlists, `make check-flat-timing` |
 | Register-port clock | 10 ns, asynchronous | met | r1 |
 | Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | against the mean clock arrival | met in both modes at both corners | r1 |
-| Clock slew at TT | at most 60 ps (ASAP7) | **96.6 ps** (slice), **302 ps** (top), at memory clock taps | r1 |
-| Slice utilization | 47%, about square | 51.0% with clock, hold and port cells; 99.09 x 99.09 um | r1 |
+| Clock slew at TT | at most 60 ps (ASAP7) | 39.5 ps (slice, r2); **302 ps** (top, r1), at memory clock taps | r1, r2 |
+| Slice utilization | 47%, about square | 51.1% with clock, hold and port cells; 99.09 x 99.09 um | r2 |
 | Top outline | about 2.5:1, channels at most 12 um | 439.992 x 185.760 um, 2.37:1 (revision B 2.63:1), channels 9.77 to 10.21 um | r1, `make check-outline` |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 overflow, 0 router violations, DRC and LVS clean at both levels | r1 |
-| Static IR drop | slice 0.75%, top 1.75% | **0.91%** (slice), **15.8%** on VSS (top, east FIFO macros) | r1 |
+| Static IR drop | slice 0.75%, top 1.75% | 0.41% (slice, r2); **15.8%** on VSS (top, east FIFO macros, r1) | r1, r2 |
 | SLVT share | at most 28% per level | 0% at both levels | r1 |
 | Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles; assertion in every bench run, seen to fire 3 cycles late | bench, `make check-rate-loop` |
 | Input throughput | at least 31.9 bytes per cycle | 32.000 | bench `workload` |
@@ -80,8 +81,9 @@ Every known miss is listed in `signoff/pending` with its figure and cause. The m
 
 - IR drop at the top's east end, where the eight FIFO macros draw about 59 mW by their Liberty
   views and the grid over the macro columns has too few straps.
-- Clock slew at the memory clock taps and hold in shift mode on the register-port crossings.
-  The flow has fixes for both that have not yet been through a whole sign-off run.
+- Clock slew at the top's memory clock taps and hold in shift mode on the register-port
+  crossings. The flow's fixes passed at the slice (r2) but the top has not been signed off with
+  them.
 - The top's gate-level runs, where the slice RTL assertions fire from random starts before the
   reset reaches the slices.
 - The top's equivalence at the eight slice scan inputs, which the chain stitching moves.
