@@ -60,10 +60,16 @@ module atsugi_fmc (
     .rst_n_out (port_rst_n)
   );
 
-  // The slices see the core reset two cycles late, well inside the 16-cycle minimum of rst_n.
-  always_ff @(posedge clk) begin
-    slice_reset_stage <= core_rst_n;
-    slice_rst_n <= {4{slice_reset_stage}};
+  // The reset reaches the slices at once and is released two cycles late, which leaves the
+  // release a whole cycle to cross the die.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slice_reset_stage <= 1'b0;
+      slice_rst_n <= 4'b0000;
+    end else begin
+      slice_reset_stage <= 1'b1;
+      slice_rst_n <= {4{slice_reset_stage}};
+    end
   end
 
   // INPUT AND BROADCAST

@@ -33,8 +33,14 @@ module fmc_slice #(
   logic [31:0] cfg_data_q;
   logic        pk_credit_q;
 
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+  // The reset register clears at once, so no register of the slice runs a cycle un-reset
+  // while rst_n is low. Release stays synchronous.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_n_q <= 1'b0;
+    end else begin
+      rst_n_q <= 1'b1;
+    end
   end
 
   assign reset = !rst_n_q;
@@ -312,6 +318,16 @@ module fmc_slice #(
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // Registers hold their power-up state until the first reset, so the checks are armed by it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A row's last coefficient at the mixing output must reach the step register within 7 cycles,
   // so the step update of that row must fall within the 6 cycles that follow it.
   logic mix_row_end;
@@ -319,7 +335,7 @@ module fmc_slice #(
   assign mix_row_end = mix_valid[2] && mix_position[2][2:0] == 3'd7;
 
   property rate_loop_bound;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !reset_seen)
       $past(mix_row_end, 6) |-> (step_update || $past(step_update, 1) || $past(step_update, 2)
                                  || $past(step_update, 3) || $past(step_update, 4)
                                  || $past(step_update, 5));
@@ -329,11 +345,12 @@ module fmc_slice #(
     else $error("rate loop missed its 7-cycle bound");
 
   property pixel_last_framing;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !reset_seen)
       pix_valid_q |-> (pix_last_q == (pixel_count == 6'd63));
   endproperty
 
   assert property (pixel_last_framing)
     else $error("pix_last disagrees with the pixel count");
+`endif
 
 endmodule
