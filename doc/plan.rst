@@ -643,6 +643,10 @@ and the block's 32 bytes per cycle need both groups. We therefore correct the pl
 size to about 21,000 cells and the block to about 101,000. No logic was added or removed to
 approach the first estimate.
 
+The sign-off limits hold a cell ceiling for each level at twice the estimate of the table
+above (54,000 per slice and 32,000 at the top). These ceilings only bound the size check. They
+are not the plan, which stays at about 21,000 cells per slice and 16,000 at the top.
+
 Revision B
 ----------
 
