@@ -31,6 +31,8 @@ export PORT_BUFFERS := 1
 export MACRO_ORIENTATIONS := R0
 
 # CLOCK TREE
+# The register clock is delayed to the core clock's arrival, for the shift mode.
+export CLOCK_DELAY_MATCH := reg_clk:clk
 export MACRO_CLOCK_PINS := fakeregfile_64x64/rclk fakeregfile_64x64/wclk fakeram7_256x32/clk
 
 # GDS

@@ -27,13 +27,40 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK DELAY
+# The tester shifts with every clock from one source, so paths between two clocks are timed
+# from edges at the same time. A clock with a small tree (reg_clk) would reach its registers
+# long before the core clock reaches its own, and every crossing path would then miss hold.
+# Buffers at its root bring its mean arrival at the slow corner to that of the clock that it
+# is matched to.
+foreach pair $::env(CLOCK_DELAY_MATCH) {
+    lassign [split $pair :] delayed reference
+    set port [[ord::get_db_block] findBTerm $delayed]
+    set added 0
+    while 1 {
+        set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $delayed slow]}]
+        if {$gap < $::env(CLOCK_DELAY_TOLERANCE)} {
+            break
+        }
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [[$port getNet] getName] \
+            -location $location -buffer_name ${delayed}_delay -net_name ${delayed}_delay
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "clock delay: %d buffers on %s, %.1f ps from the mean arrival of %s" $added $delayed $gap $reference]
+}
+detailed_placement
+estimate_parasitics -placement
+
 puts "after the tree:"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

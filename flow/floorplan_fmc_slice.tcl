@@ -22,16 +22,19 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + $twin_area - $area}]
     }
 }
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $::env(CORE_UTILIZATION)}]
 set row $::env(ROW_HEIGHT)
 set site $::env(SITE_WIDTH)
-set core_height [expr {ceil(sqrt($core_area) / $row) * $row}]
-set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
-puts [format "slice core: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, %.1f x %.2f um" \
-          $cell_area $scan_growth $macro_area $core_width $core_height]
+
+# The outline was frozen at the RTL freeze, so the core follows from it and the size above
+# only tells the utilization that the netlist reaches in it.
+set margin $::env(CORE_MARGIN)
+set core_height [expr {floor(($::env(DIE_HEIGHT) - 2 * $margin) / $row + 1e-6) * $row}]
+set core_width [expr {floor(($::env(DIE_WIDTH) - 2 * $margin) / $site + 1e-6) * $site}]
+puts [format "slice core: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, %.2f x %.2f um, utilization %.1f%%" \
+          $cell_area $scan_growth $macro_area $core_width $core_height \
+          [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 
 # OUTLINE
-set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -2,6 +2,9 @@
 BLACKBOXES :=
 
 # FLOORPLAN
+# The outline is frozen, and 0.47 stays the utilization aimed at.
+export DIE_WIDTH := 99.09
+export DIE_HEIGHT := 99.09
 export CORE_UTILIZATION := 0.47
 export CORE_MARGIN := 1.08
 export MIN_ROUTING_LAYER := M2

@@ -18,7 +18,7 @@ if {$::env(PORT_BUFFERS)} {
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

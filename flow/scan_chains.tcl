@@ -63,6 +63,35 @@ proc scan_order {flops band} {
     lmap entry $keyed {lindex $entry 3}
 }
 
+# Flops behind one clock gate share a branch of the tree, so a link inside a branch sees
+# almost no skew. Branches follow each other in serpentine order of their centres, and the
+# flops of each branch in serpentine order among themselves.
+proc scan_order_by_branch {flops band} {
+    set branches [dict create]
+    foreach inst $flops {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $branches {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set row_band [expr {$y / $band}]
+        set along [expr {$row_band % 2 ? -$x : $x}]
+        lappend keyed [list $row_band $along $net [scan_order $members $band]]
+    }
+    set keyed [lsort -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    concat {*}[lmap entry $keyed {lindex $entry 3}]
+}
+
 proc remove_dead_logic {net} {
     if {[llength [$net getBTerms]] > 0} {
         return
@@ -98,10 +127,11 @@ proc net_of {pin name} {
     return $net
 }
 
-# Each chain runs from its scan_in port through a share of the flops. Where the RTL already
-# passes scan_in on (into the slices at the top), the flops go ahead of that path; otherwise
-# the chain ends at its scan_out port. Flops of a second clock lead the last chain and hand
-# over through a lockup latch on their own clock, so that no chain changes clock without one.
+# Each chain runs from its scan_in port through a share of the flops to its scan_out port.
+# Where the RTL already passes scan_in into a block (the slices at the top), that path is kept
+# as the RTL has it and the flops follow the block's scan_out, ahead of the port. Flops of a
+# second clock end the last chain behind a lockup latch on the main clock, so that no chain
+# changes clock without one.
 proc stitch_scan_chains {} {
     set block [ord::get_db_block]
     set band [expr {int(10 * [$block getDbUnitsPerMicron])}]
@@ -124,8 +154,8 @@ proc stitch_scan_chains {} {
             lappend flops $inst
         }
     }
-    set flops [scan_order $flops $band]
-    set other [scan_order $other $band]
+    set flops [scan_order_by_branch $flops $band]
+    set other [scan_order_by_branch $other $band]
 
     set chains [llength [lmap bterm [$block getBTerms] {
         expr {[string match {scan_in\[*\]} [$bterm getName]] ? $bterm : [continue]}
@@ -134,33 +164,27 @@ proc stitch_scan_chains {} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set net [$scan_in getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "scan_in\[$chain\]"]
             $scan_in connect $net
         }
-        set onward {}
-        foreach pin [$net getITerms] {
-            lappend onward $pin
-            $pin disconnect
-        }
 
-        # second clock with its lockup latch
-        if {$chain == $chains - 1 && [llength $other]} {
-            foreach inst $other {
-                [$inst findITerm SI] connect $net
-                set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
-            }
-            # The latch is open while its clock is low, so it holds the value of the last flop
-            # through the high phase, while the flops of the main clock take it.
-            set last [lindex $other end]
-            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LOCKUP_LATCH)] "scan_lockup_$chain"]
-            $latch setLocation {*}[$last getLocation]
-            $latch setPlacementStatus PLACED
-            [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-            [$latch findITerm D] connect $net
-            set net [net_of [$latch findITerm Q] "scan_lockup_${chain}_q"]
-            puts "scan: chain $chain starts with [llength $other] flops of [dict get $other_names [[lindex $other 0] getName]] and a lockup latch"
+        # A scan_in that the RTL passes on keeps its loads, and the chain goes on from the
+        # block output that drives scan_out. Otherwise the RTL ties scan_out low, and the tie
+        # cell and buffer behind the port go once the port leaves them.
+        set passed [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+        set old [$scan_out getNet]
+        if {$old ne "NULL"} {
+            $scan_out disconnect
+        }
+        if {$passed} {
+            # The net keeps its driver and loses the port, so it loses the port's name too.
+            $old rename "scan_chain_${chain}_block_out"
+            set net $old
+        } elseif {$old ne "NULL"} {
+            remove_dead_logic $old
         }
 
         foreach inst $members {
@@ -168,21 +192,25 @@ proc stitch_scan_chains {} {
             set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
         }
 
-        if {[llength $onward]} {
-            foreach pin $onward {
-                $pin connect $net
+        # second clock behind its lockup latch
+        # The latch is open while the main clock is low, so it holds the value of the last
+        # flop through the high phase, while the flops of the second clock take it.
+        if {$chain == $chains - 1 && [llength $other]} {
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LOCKUP_LATCH)] "scan_lockup_$chain"]
+            set first [lindex $other 0]
+            $latch setLocation {*}[$first getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm CLK] connect [[[lindex $members end] findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set net [net_of [$latch findITerm Q] "scan_lockup_${chain}_q"]
+            foreach inst $other {
+                [$inst findITerm SI] connect $net
+                set net [net_of [$inst findITerm QN] "[$inst getName]_scan"]
             }
-        } else {
-            # The RTL ties scan_out low, so the tie cell and buffer behind the port go once the
-            # port leaves them.
-            set scan_out [$block findBTerm "scan_out\[$chain\]"]
-            set old [$scan_out getNet]
-            if {$old ne "NULL"} {
-                $scan_out disconnect
-                remove_dead_logic $old
-            }
-            $scan_out connect $net
+            puts "scan: chain $chain ends with a lockup latch and [llength $other] flops of [dict get $other_names [$first getName]]"
         }
+
+        $scan_out connect $net
         puts "scan: chain $chain has [llength $members] flops of $main_clock"
     }
 }

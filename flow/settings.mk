@@ -19,6 +19,9 @@ export MACRO_HALO := 2.16
 # PLACEMENT
 export SETUP_MARGIN := 0
 export SLVT_SHARE_LIMIT := 0.28
+# Extracted wires loaded the scan enable tree 9% beyond the flow's estimate (0.348 ns against
+# 0.32 at SS, run t1), so repair aims 20% inside the slew and capacitance limits.
+export SLEW_MARGIN := 20
 
 # SCAN
 export LOCKUP_LATCH := DLLx1_ASAP7_75t_R
@@ -31,7 +34,12 @@ export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_R
 export CTS_MAX_SKEW := 30
 export CTS_MAX_SLEW := 60
 export CLOCK_TAP_BUFFER := BUFx4_ASAP7_75t_R
-export HOLD_MARGIN := 10
+export CLOCK_DELAY_MATCH :=
+export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_TOLERANCE := 10
+# The flow's hold slack at repair came within 1.6 ps of sign-off's at the fast corner on both
+# levels (runs r1 and r2), so the margin is twice that gap.
+export HOLD_MARGIN := 3
 
 # ROUTING
 export MIN_CLOCK_LAYER := M4
