@@ -3,6 +3,7 @@
 # yet. The placed variants stand in until the routed netlists and parasitics exist.
 CHECKS_DIR := build/checks
 CHECK_SIMULATOR := poppy sim --threads 2 --build-threads 2 -f {files} --top {top}
+RESET_START_SIMULATOR := $(CHECK_SIMULATOR) --two-state=random:{seed} --two-state-module {module}
 SCAN_SIMULATOR := poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
 CHECK_TIMER := laypnr -exit -no_splash -threads 2 {script}
 final_netlist = build/signoff/$1_full/layout/final.v
@@ -10,7 +11,7 @@ final_parasitics = build/signoff/$1_full/parasitics
 placed_netlist = $(CHECKS_DIR)/$1/placed.v
 
 .PHONY: check-scan-shift check-scan-shift-placed check-four-state check-flat-timing check-flat-timing-placed \
-	check-rate-loop check-outline checks-own placed-netlists
+	check-rate-loop check-reset-start check-outline checks-own placed-netlists
 
 # The placed databases are read as they stand, so that no check starts a layout stage.
 placed-netlists:
@@ -39,6 +40,10 @@ check-scan-shift-placed: placed-netlists
 check-four-state:
 	scripts/check_four_state --work $(CHECKS_DIR)/four_state --simulator '$(CHECK_SIMULATOR)'
 
+# RESET FROM A RANDOM START
+check-reset-start:
+	scripts/check_reset_start --work $(CHECKS_DIR)/reset_start --simulator '$(RESET_START_SIMULATOR)'
+
 # RATE LOOP
 check-rate-loop:
 	scripts/check_rate_loop --work $(CHECKS_DIR)/rate_loop --simulator '$(CHECK_SIMULATOR)'
@@ -57,4 +62,4 @@ check-flat-timing-placed: placed-netlists
 check-outline:
 	scripts/check_floorplan top $(firstword $(wildcard build/pnr/atsugi_fmc/final.def) build/pnr/atsugi_fmc/4_place.def)
 
-checks-own: check-outline check-four-state check-rate-loop check-flat-timing check-scan-shift
+checks-own: check-outline check-four-state check-reset-start check-rate-loop check-flat-timing check-scan-shift
