@@ -2,9 +2,9 @@ Own checks
 ==========
 
 These checks cover what the sign-off run does not judge: scan shifting, unknown values after
-reset, timing of the top linked flat with its slices, the rate-loop bound and the outline of both
-revisions. Each one is a make target in the tool layer (see ``tools/README.rst``) that calls a
-script in ``scripts/``. A check exits 0 on a pass, 1 on a fault it found and 2 when it cannot
+reset, the slice resets from a random start, timing of the top linked flat with its slices, the
+rate-loop bound and the outline of both revisions. Each one is a make target in the tool layer
+(see ``tools/README.rst``) that calls a script in ``scripts/``. A check exits 0 on a pass, 1 on a fault it found and 2 when it cannot
 run. A missing input, a missing tool, a report line that it cannot read, a crash and a time-out
 all count as failures. Scratch output goes to ``build/checks``.
 
@@ -36,6 +36,14 @@ Checks
        unknown from the 8th core cycle of reset on, ``act_ready``, ``m_axi_awvalid``,
        ``m_axi_wvalid``, ``seq_tile_done``, ``seq_credit`` and ``reg_ack`` stay low, and
        ``m_axi_bready`` is low in reset and high from 8 cycles after release.
+   * - ``check-reset-start``
+     - The RTL of the top and the kit's cell models
+     - From a random start with ``rst_n`` low, every slice's ``rst_n`` port is low after the
+       first rising edge of ``clk``, and from the second rising edge on no slice output and none
+       of ``act_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``,
+       ``seq_tile_done`` and ``seq_credit`` changes or is high. With ``reg_rst_n`` low,
+       ``reg_ack`` stays low from the second ``reg_clk`` edge on, and with it high ``reg_ack``
+       does not rise after 40 ns. Eight starts with ``reg_rst_n`` low and one with it high.
    * - ``check-flat-timing``
      - Both netlists linked flat, both levels' parasitics (a slice's read under its instance
        path), the NLDM libraries of every Vt and the macros' views, the ``func`` and ``shift``
@@ -51,6 +59,19 @@ Checks
      - The top's DEF and ``flow/atsugi_fmc.mk``
      - Both aspects lie within 6% of 2.5:1. Revision B's outline is revision A's less
        ``NORTH_RESERVE`` of the height, or comes from its own DEF (``--revision-b``).
+
+Reset from a random start
+-------------------------
+
+Every register of ``atsugi_fmc`` starts from a value drawn from the seed, and ``rst_n`` is low
+from time zero without a falling edge, so the reset synchronizer takes it only at the first clock
+edge and the reset reaches the slices as late as it can. The harness reads the slice ports
+through hierarchical names and drives random values on the activation and AXI inputs in every
+cycle, so a slice or a port that leaves reset shows it. It runs 64 core cycles, all in reset.
+With ``reg_rst_n`` high the register side starts from its random state and may finish a stale
+handshake, so only a rise of ``reg_ack`` counts there, from 40 ns on as in the testbench. The
+RTL from before the asynchronous clear of the slice reset pipeline and of the slice reset
+register fails all 9 starts.
 
 Scan shift
 ----------
@@ -91,6 +112,10 @@ The results below are from the placed netlists. The routed ones did not exist ye
    * - Four states
      - Pass. 393 core cycles, no unknown or wrong output.
      - 1 s
+   * - Reset from a random start
+     - Pass. 9 of 9 starts (seeds 1 to 8 with ``reg_rst_n`` low, seed 1 with it high), no late
+       slice reset, no output change.
+     - 4 s
    * - Flat timing, ideal wires
      - Setup passes (``func`` +83.1 ps, ``shift`` +4,823 ps). Hold fails at FF in both modes
        (-18.75 ps, TNS -3,188 ps in ``func``). No hold repair has run before the clock tree.
@@ -127,6 +152,18 @@ Seen to fail
    * - Four states
      - ``fmc_input.sv`` with the reset of ``act_ready`` removed
      - Exit 1: ``act_ready`` unknown from core cycle 8 on
+   * - Reset from a random start
+     - ``atsugi_fmc.sv`` with the slice reset pipeline cleared on the clock alone
+       (``scripts/test_checks``)
+     - Exit 1: 3 of 9 starts pass, all four slice resets still high after the first edge in
+       the others
+   * - Reset from a random start
+     - ``fmc_slice.sv`` with the reset register cleared on the clock alone
+       (``scripts/test_checks``)
+     - Exit 1: 0 of 9 starts pass, slice outputs change at the third edge
+   * - Reset from a random start
+     - A simulator command that does not exist, or one without the random start
+     - Exit 2
    * - Flat timing
      - Clock periods cut by 20% (``--period-scale 0.8``)
      - Exit 1: ``func`` setup at SS -104.4 ps, TNS -23,758 ps

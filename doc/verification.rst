@@ -334,6 +334,48 @@ judges the outputs in reset from the second edge in that case, and from the firs
 a reset that falls during the run, as before. With that change every run passes on the
 synthesized and the final slice netlists from all four starts.
 
+These gate-level runs were made before the slice reset pipeline and the slice reset register
+were given their asynchronous clear, and have not been repeated since.
+
+Reset from a random start
+-------------------------
+
+The testbench reads no internal signal, so the reset of the slices is checked by a harness of its
+own (``make check-reset-start``, described in *Own checks*). Every register starts from a random
+value and ``rst_n`` is low from time zero. Every slice's ``rst_n`` port must be low after the
+first rising edge of ``clk``. From the second edge on no slice output may change, and neither
+may the outputs that *Reset behaviour* holds low, nor ``seq_tile_done``, ``seq_credit`` and
+``reg_ack``. Each row below is 9 starts, seeds 1 to 8 with ``reg_rst_n`` low and seed 1 with it
+high. The older files were taken with ``git show 30c0876^:rtl/FILE`` and passed to
+``scripts/check_reset_start`` with ``--replace``, with the simulator command of
+``RESET_START_SIMULATOR`` in the tool layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Starts passed
+     - Faults
+   * - As committed (``make check-reset-start``)
+     - 9 of 9
+     - None
+   * - ``atsugi_fmc.sv`` and ``fmc_slice.sv`` from before 30c0876
+     - 0 of 9
+     - 52 late slice resets (all four slices still out of reset after the first edge in 7
+       starts), 53 slice output changes
+   * - ``atsugi_fmc.sv`` alone from before 30c0876
+     - 2 of 9
+     - 52 late slice resets, 42 slice output changes
+   * - ``fmc_slice.sv`` alone from before 30c0876
+     - 0 of 9
+     - 20 slice output changes, all at the third rising edge
+   * - Slice reset pipeline cleared on the clock alone (``scripts/test_checks``)
+     - 3 of 9
+     - 24 late slice resets, 14 slice output changes
+
+The check therefore tells the RTL after 30c0876 from the RTL before it, and each of the two
+asynchronous clears is needed on its own.
+
 Not covered
 -----------
 
