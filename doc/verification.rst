@@ -29,7 +29,12 @@ tile counts as old when its first beat was taken before the commit request, or w
 progress then. A tile waiting at the pins that the design cannot admit (not configured yet, or
 the block full with writes stalled) counts as new. Commits in the runs are placed so that no
 other case arises: the request goes out within the first 12 beats of a tile, or with the source
-paused at a tile boundary.
+paused at a tile boundary. The close race at the end of ``commit_traffic`` is the exception.
+There the source waits at a tile boundary and presents the first beat 1 to 16 cycles after the
+request, too early for the commit to have finished. A first beat taken at its first try is held
+back from the model until the pins decide. If ``act_ready`` falls inside the tile, the tile waits
+in the input buffer and is new. If all 64 beats are taken, it was admitted and is old. A commit
+acknowledged before either fails the run.
 
 The register master serves one access at a time from a single process and keeps the four-phase
 handshake of *Atsugi-FMC interface*, section *Register port*. Reads are compared with what the
@@ -113,7 +118,10 @@ Runs
        slices, and its FIFO fills first while writes are stalled. Admission must wait for its tile
        buffers. New weights, budget and base are then committed with tiles in the block and the
        next tile waiting at the pins. Then a commit inside a tile under random traffic, and a
-       repeated commit at full rate.
+       repeated commit at full rate. Last, 16 commits whose request leads the first beat of a
+       tile by 1 to 16 core cycles, so that first beats are taken in the cycle that admission
+       closes and wait in the input buffer. The run prints how many did (on the RTL 2 held, 8
+       admitted before the close and 6 waiting at the pins).
      - R6, S1, *Commit*
    * - ``+test=reg_resets``
      - ``reg_rst_n`` in each ``reg_clk`` cycle of writes and reads with traffic running.
@@ -224,8 +232,8 @@ machine.
      - 14,864
      - 1.5
    * - ``commit_traffic``
-     - 13,031
-     - 1.4
+     - 21,165
+     - 2.6
    * - ``reg_resets``
      - 31,687
      - 3.1
@@ -259,7 +267,9 @@ caught: a missing release clamp (``index_release``), ``seq_credit`` stuck low (e
 strobe stuck at ``16'hFFFF`` (``cases``, ``commit_traffic``, ``layer_end``), no split at 4 KiB
 (nine runs), a long tile not dropped (``cases``, ``framing``), a register request started while
 the core is busy (``reg_resets``) and ``reg_ack`` falling while ``reg_req`` is high (every run).
-``AXI_ERRORS`` saturating at 65,534 survived, as noted below.
+``AXI_ERRORS`` saturating at 65,534 survived, as noted below. A ninth fault, the read pointer of
+the input buffer stuck at zero, fails ``commit_traffic`` in the close race (first wrong W beat at
+cycle 17,649). No run filled the input buffer before the close race.
 
 Mutants
 -------
