@@ -91,6 +91,12 @@ At the top, ``--slice-stand-in`` puts shift registers of the traced lengths and 
 place of the slice cells, because the slice run has already shifted through those cells.
 The copy cut to the scan paths is traced again and must hold the same chains as the netlist.
 
+The trace walks each chain backwards from ``scan_out`` and takes flops, latches and slice chains
+in whatever order it meets them. Since the stitching of 4bf6bef every top chain enters through two
+slice chains (``u_slice_0`` then ``u_slice_1``, or ``u_slice_2`` then ``u_slice_3``) and then
+runs through the top's flops to ``scan_out``, and chain 7 ends with the ``reg_clk`` flops behind a
+lockup latch. The script needed no change for this, and the results below are on that stitching.
+
 Results
 -------
 
@@ -103,11 +109,12 @@ The results below are from the placed netlists. The routed ones did not exist ye
      - Result
      - Run time
    * - Scan shift, slice
-     - Pass. 4 chains of 1,484 flops, 1,513 bits compared on each.
-     - 3 min
+     - Pass. 3 chains of 1,484 flops and one of 1,483, 5,935 in all, 1,513 or 1,514 bits
+       compared on each.
+     - 3.5 min
    * - Scan shift, top
-     - Pass. 7 chains of 3,632 flops and one of 3,709 (741 top flops, a lockup latch on
-       ``reg_clk`` and two slice chains), 29,133 flops in all.
+     - Pass. Six chains of 3,631 flops, one of 3,629 and one of 3,709 (two slice chains, then
+       743 top flops with a lockup latch before the ``reg_clk`` flops), 29,124 flops in all.
      - 5 min
    * - Four states
      - Pass. 393 core cycles, no unknown or wrong output.
@@ -146,6 +153,9 @@ Seen to fail
    * - Scan shift
      - Slice netlist with the ``CLK`` of one scan flop tied low
      - Exit 1: all 1,513 bits of chain 2 unknown at ``scan_out``
+   * - Scan shift
+     - Top netlist with the ``CLK`` of the lockup latch of chain 7 tied high
+     - Exit 1: all 3,750 bits of chain 7 unknown at ``scan_out``
    * - Scan shift
      - A simulator command that does not exist, and a netlist that does not exist
      - Exit 2
