@@ -211,10 +211,13 @@ the first register read, whichever came first.
 Results
 -------
 
-All 12 runs pass against the RTL in Verilator and in the four-state simulator. ``min_resets``
-also passes from random flop values (``+verilator+rand+reset+2`` and the four-state
-simulator's random two-state start). Times are single-thread Verilator runs on the build
-machine.
+All 12 runs pass against the RTL in Verilator and in the four-state simulator, both repeated
+with the close race in ``commit_traffic``. The two simulators draw other random numbers, so the
+cycle counts of the directed runs differ by less than 1%, the ``random`` runs take other paths
+(28,788 and 19,438 cycles in the four-state simulator), and its close race holds 3 first beats,
+admits 7 and leaves 6 waiting at the pins. ``min_resets`` also passes from random flop values
+(``+verilator+rand+reset+2`` and the four-state simulator's random two-state start). Times are
+single-thread Verilator runs on the build machine.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +262,10 @@ machine.
      - 26,410
      - 2.6
 
-The sign-off bench check gives 14.4 s of simulation for the 12 runs, with two runs at a time. The model agrees with the vectors of all 17 cases. Other
-seeds of ``random``, ``backpressure``, ``min_resets`` and the directed runs also pass.
+The sign-off bench check (``--only bench -j 2``, out folder ``build/signoff/verif_bench``) passes
+all 12 runs with 15.4 s of simulation in all, against the 40 s that it allows. The model agrees
+with the vectors of all 17 cases. Other seeds of ``random``, ``backpressure``, ``min_resets`` and
+the directed runs also pass.
 
 Eight faults were put into copies of the RTL by hand to see that the checks bite. Seven were
 caught: a missing release clamp (``index_release``), ``seq_credit`` stuck low (every run), a
@@ -275,7 +280,11 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, at
-each level. The slice level draws inside ``u_slice_0`` and runs the same 12 runs.
+each level. The slice level draws inside ``u_slice_0`` and runs the same 12 runs. The figures
+below are from the RTL of 30c0876 with the testbench that contains the close race::
+
+   signoff run signoff/atsugi_fmc.toml --only mutants -j 2 --out build/signoff/verif_mutants_top
+   signoff run signoff/fmc_slice.toml --only mutants -j 2 --out build/signoff/verif_mutants_slice
 
 .. list-table::
    :header-rows: 1
@@ -284,47 +293,108 @@ each level. The slice level draws inside ``u_slice_0`` and runs the same 12 runs
      - All
      - Control
    * - ``atsugi_fmc``
-     - 26 of 30 (86.7%)
+     - 25 of 30 (83.3%), below the bar of 85%
      - 20 of 20
    * - ``fmc_slice``
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
 
-Two top-level survivors were caught by sharper runs. A merge that starts a tile before all four
-streams are in its FIFOs leaves gaps on W that the whole workload averages away, so the AXI
-rate is also checked over the first 16 tiles. A slice credit counter that leaves reset with one
-credit too many in slice 2 overfills that slice only when its streams are longer than the
-others and writes are stalled, which ``commit_traffic`` now sets up.
+The top misses its bar by one mutant. Against the last recorded run (26 of 30) it has one
+survivor more, a weight row of slice 3 that loads the configuration bus in reset instead of
+zero (top 1). No test can catch it, because no output depends on it. Every survivor at both
+levels was checked in the same way, and we found none that a test at the pins can catch. Each
+one is listed below with the reason.
 
-The survivors left change nothing at the pins that the specification fixes:
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
 
-* ``slice_idle`` without the pipeline and rate-loop terms (top 2, slice 107) or without one
-  ``buffer_full`` bit of the packer (top 5). The commit reads ``slice_idle`` only once
-  ``STATUS.block_empty`` is high, or during the table rebuild, and in both cases no tile is in
-  a slice.
-* A first beat taken from the input buffer at a tile boundary without the admission check
-  (top 13). Such a beat only waits there when it was accepted at the pins in the cycle that a
-  commit closed admission. Admitting it under the old configuration, as the mutant does, is
-  also allowed by *Commit*, because the cycle in which the commit begins is not seen at the
-  pins. The input buffer is never filled in any run for the same reason.
-* A tile-buffer read enable stuck high (top 17) or the corner-turn write address register
-  loading every cycle (slice 91). Both change only reads and writes that no output uses.
-* The clamp at level 111 instead of 127 (slice 3). Levels 112 to 127 differ only in bits 3
-  to 0, and a tile with any level of 64 or more has top plane 6, so its slice stream is cut at
-  32 words inside plane 4. Planes 3 to 0 of such a tile never leave the slice.
-* An inverted clock on the gate of one table entry (slice 7). The entry loads the same value
-  half a cycle earlier, which only timing analysis can judge.
-* A table entry enabled by its index alone (slice 95), since the index reaches that entry only
-  during a rebuild, and the top-plane register of the buffer not being filled loading every
-  cycle (slice 105), since that buffer's tile has already started to drain and its top plane was
-  taken at the start.
+   * - Survivor
+     - Mutant
+     - Why no run fails
+   * - top 1
+     - ``fmc_mix_group.sv:21``, the reset term of ``weight_next`` inactive in group 0 of slice 3,
+       so a weight row loads ``cfg_data_q`` in reset instead of zero
+     - Equivalent. Weight rows are read only by the table rebuild. The only rebuild comes at
+       the end of a commit's load sequence, which first writes all eight rows of every slice.
+       After ``rst_n`` no tile is admitted before such a commit.
+   * - top 2, slice 108
+     - ``fmc_slice.sv:315``, ``slice_idle`` of slice 2 without the pipeline and rate-loop terms,
+       and ``fmc_slice.sv:308``, the pipeline term without ``early_valid``
+     - Equivalent. The commit reads ``slice_idle`` only while the block is empty, or during the
+       rebuild with admission closed. In both cases no pixel is in a slice.
+   * - top 5
+     - ``fmc_packer.sv:190``, the packer's ``busy`` in slice 3 without ``buffer_full[1]``
+     - Equivalent. The bit is high without ``draining`` only in the cycle between a tile being
+       written to buffer 1 and its drain starting. That tile is still in the block, so
+       ``STATUS.block_empty`` is low and the commit does not act on ``slice_idle``.
+   * - top 13
+     - ``fmc_input.sv:107``, a first beat taken from the input buffer without the admission
+       check
+     - Not visible against *Atsugi-FMC interface*. A first beat waits in the input buffer only
+       when it was accepted in the cycle that a commit closed admission. The mutant admits it
+       under the old configuration. At the pins this is what a design does that lowers
+       ``act_ready`` one cycle before it closes admission, which *Commit* allows, because the
+       cycle in which admission closes is not seen at the pins. The close race of
+       ``commit_traffic`` reaches the case. On the RTL it reports 2 first beats held, 8
+       admitted and 6 waiting at the pins, and under the mutant (``+signoff_mutant=13`` on the
+       sign-off bench) 0 held, 10 admitted and 6 waiting, and passes.
+   * - top 17
+     - ``fmc_tile_buffer.sv:12``, the read enable of tile buffer 1 of slice 3 stuck high
+     - Equivalent. The register file reads the held address in every cycle, but the packer
+       takes ``read_data`` only in the cycle after a real read, when it holds the same word.
+   * - slice 3
+     - ``fmc_quantizer.sv:113``, the clamp at level 111 instead of 127
+     - Equivalent. Levels 112 to 127 differ only in bits 3 to 0. A tile with any level of 64 or
+       more has top plane 6, so its slice stream is cut at 32 words inside plane 4, and planes 3
+       to 0 never leave the slice.
+   * - slice 7
+     - ``fmc_clock_gate.sv:9``, the clock of the gate of table entry 11 of group 1 inverted
+     - Equivalent in zero-delay simulation. The entry takes the same value on the falling edge
+       before the rising edge where the RTL takes it. Entries are written only during a
+       rebuild, when no pixel reads them. The half-cycle path is left to timing analysis.
+   * - slice 91
+     - ``fmc_corner_turn.sv:113``, the write buffer, address and data registers of the corner
+       turn loading in every cycle
+     - Equivalent. The tile buffers use them only in the cycle after ``writing``, when they hold
+       the same values as in the RTL.
+   * - slice 95
+     - ``fmc_mix_group.sv:94``, table entry 11 of group 0 enabled by its index alone
+     - Equivalent. The rebuild index is zero out of reset and returns to zero after each
+       rebuild, so the delayed index equals 11 only during a rebuild, when the write flag is
+       high anyway.
+   * - slice 105
+     - ``fmc_corner_turn.sv:161``, the top-plane register of the buffer being filled loading in
+       every cycle
+     - Equivalent. It ends each tile with the value of the RTL. Before that it overwrites the top
+       plane of the buffer's previous tile, whose drain has always started by then, and the
+       packer takes the top plane when a drain starts. A tile enters a slice only with a free
+       buffer, which puts the end of the older drain before the new tile.
 
-A second draw (``--seed 2``) at the top also passes, with 26 of 30 and 19 of 20. Its survivors
-show two weak spots. The input buffer is never filled, so its read pointer stuck at zero
-survives. A merge that never clears its start flag waits for whole streams only before the first
-tile, and the FIFOs of a full-rate run hide the gaps that this leaves later. A check of gaps
-inside a tile on W would catch it, but *Atsugi-FMC interface* only says that W can move one beat
-every cycle.
+Two top-level survivors of earlier runs were caught by sharper runs. A merge that starts a tile
+before all four streams are in its FIFOs leaves gaps on W that the whole workload averages away,
+so the AXI rate is also checked over the first 16 tiles. A slice credit counter that leaves reset
+with one credit too many in slice 2 overfills that slice only when its streams are longer than
+the others and writes are stalled, which ``commit_traffic`` sets up.
+
+A second draw at the top (``--seed 2``, out folder ``build/signoff/verif_mutants_top_seed2``)
+passes with 26 of 30 and 20 of 20. Its draw holds the read pointer of the input buffer stuck at
+zero, which survived before the close race and is now caught by ``commit_traffic``. Its four
+survivors are these:
+
+* The gate enable of table entry 10 of group 0 in slice 2 without its reset term (seed 2, 5).
+  Equivalent, as top 1, because the rebuild of every accepted commit writes the tables before a
+  tile is admitted.
+* A merge that never clears its start flag (seed 2, 8). It waits for whole streams only before
+  the first tile, and the FIFOs of a full-rate run hide the gaps that this leaves later. A check
+  of gaps inside a tile on W would catch it, but *Atsugi-FMC interface* only says that W can move
+  one beat every cycle. This is a weak spot of the testbench, not an equivalent.
+* ``slice_reset_stage`` stuck at 1 (seed 2, 24), so the slices leave reset one cycle after the
+  core instead of two. Equivalent, because nothing reaches a slice before the first commit,
+  which comes long after the release.
+* The reset of ``pix_valid_q`` in slice 0 inactive (seed 2, 26). Equivalent, because the
+  broadcast register in front of it is cleared by the core reset within two edges, and every
+  register behind it is cleared by the slice reset, which lasts two cycles longer.
 
 Gate level
 ----------
@@ -396,6 +466,9 @@ Not covered
   checked.
 * An ``INDEX`` read in the very cycle of the index write is not aimed at. Reads during traffic
   only touch entries whose tile has started on W.
+* The cycle in which a commit closes admission is not seen at the pins, so a first beat
+  accepted in that cycle may be admitted under the old configuration without failing a run
+  (top mutant 13).
 * ``act_ready`` during padding is held to at most two accepted beats, which allows a two-entry
   skid buffer. The exact cycle where it falls is not checked.
 * Scan ports are held at zero (``scan_en`` and ``test_mode`` low). Scan shift has its own
