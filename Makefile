@@ -24,7 +24,8 @@ export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth place cts route gds abstract picture picture-routed equivalence-synth equivalence-place \
 	synth-slice place-slice route-slice gds-slice abstract-slice equivalence-slice synth-top place-top \
-	route-top gds-top images images-routed ci ci-checks ci-signoff clean
+	route-top gds-top images images-routed ci ci-checks ci-signoff signoff check-floorplan-final \
+	check-slvt-final clean
 
 # LEVELS
 synth-slice:
@@ -85,13 +86,15 @@ FLOORPLAN_SETTINGS := TAP_CELL CORE_UTILIZATION CORE_MARGIN DIE_WIDTH DIE_HEIGHT
 	CELL_VTS DONT_USE_CELLS M7_STRAP_WIDTH M7_STRAP_PITCH M7_STRAP_OFFSET
 GRID_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO M5_STRAP_PITCH M7_STRAP_WIDTH M7_STRAP_PITCH M7_STRAP_OFFSET
 SCAN_SETTINGS := SCAN_EXCLUDE
-PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS PORT_BUFFERS
-CTS_SETTINGS := REPAIR_CORNERS MACRO_CLOCK_PINS CLOCK_TAP_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
-ROUTE_SETTINGS := REPAIR_CORNERS MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLEW_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS PORT_BUFFERS
+CTS_SETTINGS := REPAIR_CORNERS MACRO_CLOCK_PINS CLOCK_TAP_BUFFER CLOCK_DELAY_MATCH CLOCK_DELAY_BUFFER \
+	CLOCK_DELAY_TOLERANCE SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+ROUTE_SETTINGS := REPAIR_CORNERS SLEW_MARGIN MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 FINAL_SETTINGS := REPAIR_CORNERS FILL_CELLS PHYSICAL_CELLS
 
 # Stages behind the clock tree time slow and fast together and read the SDC with the tree built.
-# Their SDC keeps hold between the two clocks, which the shift mode times from one source.
+# Their SDC keeps hold between the two clocks, which the shift mode times from one source, and
+# the release of the resets, which that mode times as tester inputs (constraints/LEVEL_repair.sdc).
 REPAIR_SDC := $(PNR_DIR)/repair.sdc
 REPAIR_ENV := CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$(CURDIR)/$(REPAIR_SDC)
 5_cts_ENV := CORNERS="$(REPAIR_CORNERS)" SDC=$(CURDIR)/$(REPAIR_SDC)
@@ -118,9 +121,11 @@ $(eval $(call stage,1_floorplan,$(SYNTH_DIR)/netlist.hash,$(NETLIST),floorplan_$
 $(eval $(call stage,2_grid,$(PNR_DIR)/1_floorplan.hash,$(PNR_DIR)/1_floorplan.odb,grid_$(LEVEL).tcl,$(GRID_SETTINGS),$(STAGE_SCRIPTS)))
 $(eval $(call stage,3_scan,$(PNR_DIR)/2_grid.hash,$(PNR_DIR)/2_grid.odb,scan.tcl,$(SCAN_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl))
 $(eval $(call stage,4_place,$(PNR_DIR)/3_scan.hash,$(PNR_DIR)/3_scan.odb,place.tcl,$(PLACE_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl checks.tcl report.tcl))
-$(REPAIR_SDC): $(FUNC_SDC)
+REPAIR_ADDITIONS := $(wildcard constraints/$(LEVEL)_repair.sdc)
+$(REPAIR_SDC): $(FUNC_SDC) $(REPAIR_ADDITIONS)
 	mkdir -p $(dir $@)
-	grep -v '^set_false_path -hold -from \[get_clocks' $< > $@
+	grep -v -e '^set_false_path -hold -from \[get_clocks' -e '^set_false_path -hold -from \[get_ports' $< \
+		| cat - $(REPAIR_ADDITIONS) > $@
 
 $(eval $(call stage,5_cts,$(PNR_DIR)/4_place.hash,$(PNR_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS),$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
 $(eval $(call stage,6_groute,$(PNR_DIR)/5_cts.hash,$(PNR_DIR)/5_cts.odb,global_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
@@ -222,6 +227,45 @@ ci-signoff:
 	signoff run signoff/atsugi_fmc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc
 	signoff run signoff/fmc_slice.toml --early build/pnr/fmc_slice/4_place.def --out $(SIGNOFF_OUT)/fmc_slice_early
 	signoff run signoff/atsugi_fmc.toml --early build/pnr/atsugi_fmc/4_place.def --out $(SIGNOFF_OUT)/atsugi_fmc_early
+
+# SIGN-OFF
+# Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
+# reads the slice's. The project's own checks follow on the final netlists. Each step prints
+# one line, and the target fails when any of them does.
+SIGNOFF_LEVELS := fmc_slice atsugi_fmc
+SIGNOFF_JOBS := 8
+SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
+	check-slvt-final check-rate-loop
+
+signoff:
+	$(MAKE) gds-slice abstract-slice gds-top
+	@mkdir -p build/signoff $(CHECKS_DIR); \
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$${level}_full \
+			> build/signoff/$${level}_full.log 2>&1; \
+		verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/$${level}_full.log | tail -1); \
+		echo "$$level: $${verdict:-no verdict}"; \
+		test "$$verdict" = "SIGNOFF PASS" || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+			echo "$$check: pass"; \
+		else \
+			echo "$$check: FAIL ($(CHECKS_DIR)/$$check.log)"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Floorplan and threshold-voltage rules on the final layouts.
+check-floorplan-final:
+	scripts/check_floorplan slice build/pnr/fmc_slice/8_final.def
+	scripts/check_floorplan top build/pnr/atsugi_fmc/8_final.def
+
+check-slvt-final:
+	scripts/check_slvt build/pnr/fmc_slice/8_final.def
+	scripts/check_slvt build/pnr/atsugi_fmc/8_final.def
 
 clean:
 	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)

@@ -62,7 +62,13 @@ report_worst_slack -min -digits 1
 # REPAIR
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold repair takes its delay from the kit's delay cells, which the dont-use list bars
+# elsewhere, and pads only ends under the margin. The weakest delay cells broke the slew limit
+# at SS on long wires (run t3), so limits are repaired again while they can still be resized.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 estimate_parasitics -placement
 
@@ -71,7 +77,10 @@ if {[worst_slack -max] < 0} {
     unset_dont_use *_SL
     set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_SL]
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+    set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     estimate_parasitics -placement
 }

@@ -37,9 +37,12 @@ export CLOCK_TAP_BUFFER := BUFx4_ASAP7_75t_R
 export CLOCK_DELAY_MATCH :=
 export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_R
 export CLOCK_DELAY_TOLERANCE := 10
-# The flow's hold slack at repair came within 1.6 ps of sign-off's at the fast corner on both
-# levels (runs r1 and r2), so the margin is twice that gap.
-export HOLD_MARGIN := 3
+# Sign-off read hold up to 4.3 ps below the flow's final slack at one memory input (run t2),
+# and routing took up to 1.5 ps from ends repaired on global routes, so repair aims 6 ps above
+# sign-off's zero at the ends that miss it, and pads no other end.
+export HOLD_MARGIN := 6
+# A delay cell gives a port path's hold delay in one or two cells where buffers take four to six.
+export HOLD_CELLS := HB*_ASAP7_75t_R
 
 # ROUTING
 export MIN_CLOCK_LAYER := M4
