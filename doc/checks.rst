@@ -115,6 +115,7 @@ The results below are from the placed netlists. The routed ones did not exist ye
    * - Scan shift, top
      - Pass. Six chains of 3,631 flops, one of 3,629 and one of 3,709 (two slice chains, then
        743 top flops with a lockup latch before the ``reg_clk`` flops), 29,124 flops in all.
+       Run on two placements of the top with this stitching, with the same chains and result.
      - 5 min
    * - Four states
      - Pass. 393 core cycles, no unknown or wrong output.
