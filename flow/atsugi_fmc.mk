@@ -8,7 +8,8 @@ export CORE_MARGIN := 1.08
 export SLICE_CHANNEL := 10
 export NORTH_RESERVE := 0.10
 export AXI_ZONE := 12
-export MACRO_COLUMN_GAP := 6
+# Memory columns stand one bump pitch apart, so that each FIFO pair draws on bumps of its own.
+export MACRO_COLUMN_GAP := 24.04
 export SLICE_PIN_CLEARANCE := 6.0
 SLICE_VIEW_FILES := build/pnr/fmc_slice/fmc_slice.lef build/pnr/fmc_slice/fmc_slice_slow.lib
 export MIN_ROUTING_LAYER := M2
@@ -31,6 +32,9 @@ export PORT_BUFFERS := 1
 export MACRO_ORIENTATIONS := R0
 
 # CLOCK TREE
+# Sign-off's extraction reads the long top tree up to 17 ps slower at FF than the flow's, and
+# hold at the port inputs came 9.6 ps under the flow's final slack (run t4).
+export HOLD_MARGIN := 10
 # The register clock is delayed to the core clock's arrival, for the shift mode.
 export CLOCK_DELAY_MATCH := reg_clk:clk
 export MACRO_CLOCK_PINS := fakeregfile_64x64/rclk fakeregfile_64x64/wclk fakeram7_256x32/clk

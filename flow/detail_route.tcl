@@ -16,7 +16,7 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -hold_args [list -hold_missed_only] \
-    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)]
+    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports]
 set_dont_use $::env(HOLD_CELLS)
 
 # ANTENNAS

@@ -17,8 +17,10 @@ if {$::env(PORT_BUFFERS)} {
 }
 
 # REPAIR
+# Scan and test enables stand under case analysis in both modes, and repair leaves such nets
+# unbuffered unless told, so scan_en reached its flops at 0.348 ns against 0.32 (run t4).
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
