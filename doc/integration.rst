@@ -47,15 +47,36 @@ The block has one supply pair (VDD, VSS) at the kit's 0.7 V nominal, and it is s
 0.63 V for setup. Its power mesh uses M8 and M9 over the whole outline, so the SoC routes no
 signal across the block. The block's own signals stay on M1 to M7.
 
-We assume a bump pitch of 40 um. The IR-drop analysis of the top feeds the M9 mesh from VDD and
-VSS points at 40 um pitch in both directions, the VSS grid offset from the VDD grid by half a
-pitch. The static drop inside the block is then held to 2.5% of the supply, split as 1.75% in
-the top and 0.75% in each slice. The drop in the SoC's own grid above these points is not part of
-that figure. A coarser bump pitch needs the analysis to be run again before the block is used.
+The IR-drop figures rest on the following bump map, which the chip's bump plan must meet or
+better. It is an assumption of the block, not a measured result.
 
-For analysis the macros count as 2.0 mW per ``fakeregfile_128x64`` (8 in all), 1.5 mW per
-``fakeregfile_64x64`` (8) and 1.2 mW for the ``fakeram7_256x32``. The east end of the block,
-where the FIFO macros and the index table stand, draws the most macro power (13.2 mW).
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumption
+   * - Bump pitch
+     - 32.4 um in x and y, bumps alternating VDD and VSS along each row
+   * - Rows
+     - 6 rows over the 185.760 um height of revision A, every other row shifted by 10.8 um and
+       starting on the other net, so that each bump has the other net beside it in both directions
+   * - Columns
+     - 13 bumps a row over the 439.992 um width, the east end included
+   * - Landing
+     - each bump lands on the nearest M9 strap of its net (1.6 um wide, 21.6 um pitch) and touches
+       it over a 16 um pad, modelled as three feed points 6.4 um apart
+   * - Coordinates
+     - ``signoff/atsugi_fmc.toml``, section ``[power]``, written by ``scripts/bump_map`` from the
+       routed DEF
+
+The static drop inside the block is held to 2.5% of the supply, split as 1.75% in the top and
+0.75% in each slice. The drop in the SoC's grid and package above the bumps is not part of that
+figure. A coarser or sparser bump map needs the analysis to be run again.
+
+Sign-off adds each memory's Liberty power to the specification's figure for it, so the macro
+currents are estimates. The specification gives 2.0 mW per ``fakeregfile_128x64`` (8 in all),
+1.5 mW per ``fakeregfile_64x64`` (8) and 1.2 mW for the ``fakeram7_256x32``. The east end of
+the block, where the FIFO macros and the index table stand, draws the most current.
 
 Pins
 ----

@@ -20,8 +20,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -pitch $::env(M7_STRAP_PITCH) \
     -offset $::env(M7_STRAP_OFFSET) -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
+# The bumps feed the mesh from above, and M8 and M9 carry most of the way to the east memory
+# columns. M8 straps stand at half the M7 pitch, as wide as the spacing of 1 um between
+# parallel wide straps allows, and M9 straps at 4 um at the M7 pitch.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 4.0 -pitch 10.8 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,9 +40,16 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells fmc_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 
 # MEMORY GRID
+# A memory takes its supply on M4 rails across its width, and the FIFO columns draw most of
+# the strip's current. M5 straps over each memory tie every rail, and M6 straps carry them to
+# the M7 straps of the core grid.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
-    -halo [lrepeat 4 $::env(MACRO_HALO)]
+    -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.08
 
 pdngen
 
