@@ -234,6 +234,8 @@ ci-signoff:
 # one line, and the target fails when any of them does.
 SIGNOFF_LEVELS := fmc_slice atsugi_fmc
 SIGNOFF_JOBS := 8
+# The run renews runs/signoff.csv, whose figures the record check compares.
+SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
 	check-slvt-final check-rate-loop
 
@@ -242,7 +244,7 @@ signoff:
 	@mkdir -p build/signoff $(CHECKS_DIR); \
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$${level}_full \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$${level}_full \
 			> build/signoff/$${level}_full.log 2>&1; \
 		verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/$${level}_full.log | tail -1); \
 		echo "$$level: $${verdict:-no verdict}"; \

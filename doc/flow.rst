@@ -221,8 +221,11 @@ than 96 um. A slice taller than about 102.5 um would no longer leave 10 um chann
   strip above the channel.
 * The eight ``fakeregfile_64x64`` stand in four columns of two (one column per slice, banks 0 and
   1 stacked, the upper one on the next multiple of 2.16 um) and the ``fakeram7_256x32`` in a fifth column to their west, nearest the register
-  block. All are in R0 with their pins facing west to the merge. Columns are 6 um apart, and the
-  bank leaves a 12 um zone at the east edge for the AXI output registers.
+  block. All are in R0 with their pins facing west to the merge. Columns stand 32.4 um apart,
+  one bump pitch, so that each FIFO pair draws its current from bumps of its own. At 6 um apart
+  the eight FIFO macros drew about 60 mW from a 51 x 56 um patch, and the static drop there was
+  8% on VDD and 17% on VSS. The bank leaves a 12 um zone at the east edge for the AXI output
+  registers.
 * The bank starts 6 um above the slices, clear of the north pins of ``u_slice_3`` under it. The
   FIFO columns reach 164.0 um and the index table 150.0 um, both below the ceiling.
 * The activation pins are on the west edge and the AXI pins on the east edge, between the top of
@@ -245,19 +248,25 @@ Power grid
      - Rails on every row
      - Rails on every row of the strip
    * - M5
-     - 0.12 um straps at 5.4 um
-     - 0.12 um straps at 5.4 um, strip only
+     - 0.12 um straps at 2.7 um
+     - 0.12 um straps at 5.4 um in the strip, at 1.08 um over the memories
    * - M6
      - 0.288 um straps at 5.4 um, the supply pins
-     - 0.288 um straps at 5.4 um, strip only
+     - 0.288 um straps at 5.4 um in the strip, at 2.7 um over the memories
    * - M7
      -
      - 0.544 um straps at 10.8 um over the whole die
-   * - M8, M9
+   * - M8
      -
-     - 1.6 um mesh at 21.6 um over the whole die, the supply pins on M9
+     - 1.6 um straps at 5.4 um over the whole die
+   * - M9
+     -
+     - 4.0 um straps at 10.8 um over the whole die, the supply pins
 
-The macros bring VDD and VSS on M4 and are joined to the M5 straps that cross them. The slices
+The macros bring VDD and VSS on M4 rails across their width. Over each memory a grid of its
+own ties every rail to M5 straps 1.08 um apart, and carries them up through M6 to the M7
+straps. The bumps feed M9, and the current of the east memory columns runs most of its way on
+M8 and M9, which the specification leaves to power. Their straps are therefore wide and dense. The slices
 are joined from their M6 pins to the top's M7 straps. Vias between M6 and M7 use a cut pitch of
 0.08 um, because the default arrays stand 34 nm apart where the V6 rule asks for 45 nm. Vias
 between M8 and M9 use 0.114 um. The platform gives M8 and M9 no resistance, so every stage sets
@@ -325,8 +334,11 @@ is repaired at SS and hold at FF. The memories have a typical view only, which s
 #. ``repair_clock_tree`` evens out the tree with the taps in place.
 #. ``::clock_tree_built`` is set and the SDC is read again. The port budgets then count from
    the register nearest the mean clock arrival, which exists only now.
-#. ``repair_design``, ``repair_timing`` for setup and for hold with a 10 ps hold margin, and
-   detailed placement. SLVT is freed only if setup still fails.
+#. ``reg_clk`` gets buffers at its root until its mean arrival at SS is within 10 ps of that of
+   ``clk``. The tester shifts with both clocks from one source, and the crossing paths between
+   them are timed for hold in ``shift``.
+#. ``repair_design`` with 20% of the slew and load limits in hand, ``repair_timing`` for setup,
+   then for hold, and detailed placement. SLVT is freed only if setup still fails.
 
 The slice's clock gates keep their test enable on ``scan_en`` and their reset-qualified enable
 as the RTL builds them. The tree balances the gated branches against the free ones. At the top,
@@ -334,9 +346,17 @@ the tree starts at the ``clk`` pin in the middle of the north edge and balances 
 registers to each slice's clock pin, whose timing view carries the slice's own insertion delay
 (about 190 to 290 ps at SS). ``reg_clk`` gets a tree of its own from the south edge.
 
-Hold buffers are far above the plan's budget of one per memory input (about 160 per slice and
-670 at the top). Most of them sit on scan links, where a QN runs straight to the next SI, and on
-the top's port paths, whose minimum input delay of 0 counts from the mean clock arrival.
+Hold repair uses the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the dont-use
+list bars for everything else, and pads only the ends whose slack is under the 6 ps margin.
+The margin covers the largest gap seen between the flow's final hold slack and sign-off's
+(4.3 ps at one memory input) and what routing takes from ends repaired on global routes. Limits
+are repaired again right after, because the weakest delay cells broke the slew limit at SS on
+long wires. The repair constraints also time the release of both resets as the ``shift`` mode
+does, where the tester drives them.
+
+The scan chains follow the clock-gate branches (``flow/scan_chains.tcl``). Flops on one leaf
+net are chained together in a serpentine through the branch's placement, so that a scan link
+joins two flops of one leaf, and the branches follow each other by position.
 
 Routing
 -------
@@ -346,7 +366,12 @@ above and a capacity adjustment of 0.25 on every layer. The stage stops on overf
 first route, ``repair_design`` and ``repair_timing`` run on the routes' parasitics inside an
 incremental session, and the changed nets are routed again.
 
-Detailed routing runs up to 64 iterations. Both levels end with no violation. The technology LEF
+Detailed routing runs up to 64 iterations. Timing is then repaired once more on extracted
+wires (``repair_routed_timing``, up to three rounds, each routed and extracted again and kept
+only if it gains). Estimates on global routes put the core clock's tree about 70 ps later at SS
+than extraction, while the register clock's delay chain reads the same on both, so ends between
+the two clocks met hold on estimates and missed it by up to 27 ps once routed. Both levels end
+with no violation. The technology LEF
 has no antenna rules, so ``check_antennas`` finds nothing. Its report is kept for the record.
 
 North and south pins of the top stay clear of the M7 straps, which run to the die edge. The
