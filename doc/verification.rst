@@ -265,7 +265,9 @@ single-thread Verilator runs on the build machine.
 The sign-off bench check (``--only bench -j 2``, out folder ``build/signoff/verif_bench``) passes
 all 12 runs with 15.4 s of simulation in all, against the 40 s that it allows. The model agrees
 with the vectors of all 17 cases. Other seeds of ``random``, ``backpressure``, ``min_resets`` and
-the directed runs also pass.
+the directed runs also pass. Repeated on the tree of 64b4173 (``--only bench,coverage -j 2``, out
+folder ``build/signoff/verif2_bench``) on a loaded machine, all 12 runs pass with 20.7 s of
+simulation, and the runs reach 100% of the lines and 99.1% of the branches.
 
 Eight faults were put into copies of the RTL by hand to see that the checks bite. Seven were
 caught: a missing release clamp (``index_release``), ``seq_credit`` stuck low (every run), a
@@ -285,6 +287,10 @@ below are from the RTL of 30c0876 with the testbench that contains the close rac
 
    signoff run signoff/atsugi_fmc.toml --only mutants -j 2 --out build/signoff/verif_mutants_top
    signoff run signoff/fmc_slice.toml --only mutants -j 2 --out build/signoff/verif_mutants_slice
+
+The top was run again on the tree of 64b4173, whose RTL and testbench are those of the first
+run (out folder ``build/signoff/verif2_mutants_top``). It gives the same figures and the same
+five survivors.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +323,9 @@ one is listed below with the reason.
        so a weight row loads ``cfg_data_q`` in reset instead of zero
      - Equivalent. Weight rows are read only by the table rebuild. The only rebuild comes at
        the end of a commit's load sequence, which first writes all eight rows of every slice.
-       After ``rst_n`` no tile is admitted before such a commit.
+       After ``rst_n`` no tile is admitted before such a commit. The rows also end the reset at
+       zero, because the configuration bus carries shadow row 0 during reset, and the same
+       reset clears that shadow.
    * - top 2, slice 108
      - ``fmc_slice.sv:315``, ``slice_idle`` of slice 2 without the pipeline and rate-loop terms,
        and ``fmc_slice.sv:308``, the pipeline term without ``early_valid``
@@ -338,7 +346,8 @@ one is listed below with the reason.
        cycle in which admission closes is not seen at the pins. The close race of
        ``commit_traffic`` reaches the case. On the RTL it reports 2 first beats held, 8
        admitted and 6 waiting at the pins, and under the mutant (``+signoff_mutant=13`` on the
-       sign-off bench) 0 held, 10 admitted and 6 waiting, and passes.
+       sign-off bench) 0 held, 10 admitted and 6 waiting, and passes. No other case reaches
+       the mutant (see below).
    * - top 17
      - ``fmc_tile_buffer.sv:12``, the read enable of tile buffer 1 of slice 3 stuck high
      - Equivalent. The register file reads the held address in every cycle, but the packer
@@ -370,6 +379,48 @@ one is listed below with the reason.
        plane of the buffer's previous tile, whose drain has always started by then, and the
        packer takes the top plane when a drain starts. A tile enters a slice only with a free
        buffer, which puts the end of the older drain before the new tile.
+
+We looked for a case outside the close race in which *Atsugi-FMC interface* fixes what top 13
+changes, and found none. The mutant acts only on a first beat that is already in the pin
+register or the input buffer while admission is shut. At a tile boundary ``act_ready`` is loaded
+from the same admission flag as ``take``, at least two cycles before the beat that it lets in
+reaches ``take``. Of the terms of that flag, ``configured`` falls only with ``rst_n``, which
+also empties the pin register and the input buffer. The credit and index terms fall only after
+an admission, two or three cycles later, while the ``act_ready`` that lets in the next first
+beat is loaded at least 60 cycles after it, because at most three beats wait between the pins
+and ``take``. A tile presented before the first commit, with the tile buffers used up, or with
+256 entries unreleased, therefore meets a low ``act_ready`` and never enters the block, in the
+RTL and in the mutant alike. Only the close of a commit shuts admission in time.
+
+We confirmed this with a copy of ``fmc_input.sv`` outside the project that counts the cases
+below, built with the unchanged testbench and run on the 12 runs, which all passed. It reads
+internal signals, so it is not part of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Runs that reach it
+     - Cycles
+   * - First beat at the pins, ``act_ready`` low, not configured
+     - ``reg_resets``
+     - 723
+   * - First beat at the pins, ``act_ready`` low, tile buffers used up
+     - ``cases``, ``commit_traffic``, ``framing``, ``backpressure``
+     - 109, 2,481, 31, 689
+   * - First beat at the pins, ``act_ready`` low, index full or 8 tiles before address issue
+     - ``index_release``
+     - 3,089
+   * - First beat inside the block, admission shut by a commit
+     - ``commit_traffic``
+     - 139
+   * - First beat inside the block, admission shut for any other reason
+     - none
+     - 0
+
+On this draw the bar is therefore out of reach for a test that follows *Atsugi-FMC interface*.
+Top 1, 2, 5 and 17 are equivalent, and *Commit* leaves top 13 free. Top 13 would become
+testable only if *Commit* tied the cycle in which admission closes to the pins.
 
 Two top-level survivors of earlier runs were caught by sharper runs. A merge that starts a tile
 before all four streams are in its FIFOs leaves gaps on W that the whole workload averages away,
@@ -468,7 +519,7 @@ Not covered
   only touch entries whose tile has started on W.
 * The cycle in which a commit closes admission is not seen at the pins, so a first beat
   accepted in that cycle may be admitted under the old configuration without failing a run
-  (top mutant 13).
+  (top mutant 13, which no other case reaches).
 * ``act_ready`` during padding is held to at most two accepted beats, which allows a two-entry
   skid buffer. The exact cycle where it falls is not checked.
 * Scan ports are held at zero (``scan_en`` and ``test_mode`` low). Scan shift has its own
