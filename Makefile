@@ -271,3 +271,5 @@ check-slvt-final:
 
 clean:
 	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)
+
+include mk/revision_b.mk

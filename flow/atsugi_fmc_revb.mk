@@ -1,0 +1,21 @@
+# INPUTS
+# Revision B is laid out from revision A's routed database and the slice views that revision A
+# was built with. Either folder can point at a kept copy.
+REVA_DIR ?= build/pnr/atsugi_fmc
+SLICE_DIR ?= build/pnr/fmc_slice
+REVB_DIR ?= build/pnr/atsugi_fmc_revb
+
+# OUTLINE
+# The die loses NORTH_RESERVE of revision A's height along the north edge (flow/atsugi_fmc.mk),
+# which revision A's floorplan keeps free of west and east pins and of macros.
+REVB_FLOORPLAN_SETTINGS := NORTH_RESERVE ROW_HEIGHT CORE_MARGIN TAP_CELL MACRO_HALO MACRO_CELLS CELL_VTS \
+	DONT_USE_CELLS
+
+# PLACEMENT
+# Cells keep revision A's places and chains, so the stage legalizes and repairs limits only.
+REVB_PLACE_SETTINGS := SLEW_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS
+
+# BUMP MAP
+# The sign-off configuration holds the bump map of revision B, drawn on the M9 straps of its
+# routed layout with revision A's pitch, stagger and pad.
+REVB_BUMP_OPTIONS := --layer M9 --pitch 32.4 --stagger 10.8 --pad 16
