@@ -272,4 +272,4 @@ check-slvt-final:
 clean:
 	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)
 
-include mk/revision_b.mk
+include mk/revision_b.mk mk/handoff.mk
