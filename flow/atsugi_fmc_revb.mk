@@ -15,6 +15,12 @@ REVB_FLOORPLAN_SETTINGS := NORTH_RESERVE ROW_HEIGHT CORE_MARGIN TAP_CELL MACRO_H
 # Cells keep revision A's places and chains, so the stage legalizes and repairs limits only.
 REVB_PLACE_SETTINGS := SLEW_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS
 
+# REPAIR
+# Sign-off read hold 11 ps below the flow's final slack at the data inputs of the index memory
+# (-0.9 ps at FF against +10.3 with the top's 10 ps margin, run revb_r3), so revision B's repair
+# behind the tree aims 12 ps above zero (+4.6 ps at sign-off, run revb_t3_slack).
+REVB_HOLD_MARGIN := 12
+
 # BUMP MAP
 # The sign-off configuration holds the bump map of revision B, drawn on the M9 straps of its
 # routed layout with revision A's pitch, stagger and pad.

@@ -16,9 +16,11 @@ REVB_COPIED := $(REVA_DIR)/8_final.odb $(REVA_DIR)/8_final.def $(REVA_DIR)/scan_
 REVB_START := $(REVB_DIR)/start
 REVB_SLICE_VIEWS := $(SLICE_DIR)/fmc_slice.lef $(foreach corner,$(REPAIR_CORNERS),$(SLICE_DIR)/fmc_slice_$(corner).lib)
 REVB_ENV := RESULTS=$(CURDIR)/$(REVB_DIR) SLICE_VIEWS=$(CURDIR)/$(SLICE_DIR) REVISION_A=$(CURDIR)/$(REVB_START)
-# The stages behind the clock tree read revision A's repair constraints.
-REVB_REPAIR_ENV := CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$(CURDIR)/$(REPAIR_SDC)
-revb_5_cts_ENV := CORNERS="$(REPAIR_CORNERS)" SDC=$(CURDIR)/$(REPAIR_SDC)
+# The stages behind the clock tree read revision A's repair constraints and aim at revision B's
+# hold margin.
+REVB_REPAIR_ENV := CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$(CURDIR)/$(REPAIR_SDC) \
+	HOLD_MARGIN=$(REVB_HOLD_MARGIN)
+revb_5_cts_ENV := CORNERS="$(REPAIR_CORNERS)" SDC=$(CURDIR)/$(REPAIR_SDC) HOLD_MARGIN=$(REVB_HOLD_MARGIN)
 revb_6_groute_ENV := $(REVB_REPAIR_ENV)
 revb_7_droute_ENV := $(REVB_REPAIR_ENV)
 revb_8_final_ENV := $(REVB_REPAIR_ENV)
@@ -65,9 +67,9 @@ $(REVB_DIR)/1_floorplan.odb: $(REVB_DIR)/1_floorplan.hash
 $(eval $(call revb_stage,2_grid,$(REVB_DIR)/1_floorplan.hash,$(REVB_DIR)/1_floorplan.odb,grid_atsugi_fmc.tcl,$(GRID_SETTINGS),$(STAGE_SCRIPTS)))
 $(eval $(call revb_stage,4_place,$(REVB_DIR)/2_grid.hash,$(REVB_DIR)/2_grid.odb,revb_place.tcl,$(REVB_PLACE_SETTINGS),$(STAGE_SCRIPTS) checks.tcl report.tcl))
 
-$(eval $(call revb_stage,5_cts,$(REVB_DIR)/4_place.hash,$(REVB_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS),$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
-$(eval $(call revb_stage,6_groute,$(REVB_DIR)/5_cts.hash,$(REVB_DIR)/5_cts.odb,global_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
-$(eval $(call revb_stage,7_droute,$(REVB_DIR)/6_groute.hash,$(REVB_DIR)/6_groute.odb,detail_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS),$(REPAIR_SDC)))
+$(eval $(call revb_stage,5_cts,$(REVB_DIR)/4_place.hash,$(REVB_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
+$(eval $(call revb_stage,6_groute,$(REVB_DIR)/5_cts.hash,$(REVB_DIR)/5_cts.odb,global_route.tcl,$(ROUTE_SETTINGS) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
+$(eval $(call revb_stage,7_droute,$(REVB_DIR)/6_groute.hash,$(REVB_DIR)/6_groute.odb,detail_route.tcl,$(ROUTE_SETTINGS) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS),$(REPAIR_SDC)))
 $(eval $(call revb_stage,8_final,$(REVB_DIR)/7_droute.hash,$(REVB_DIR)/7_droute.odb,final.tcl,$(FINAL_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl report.tcl,$(REPAIR_SDC)))
 
 $(REVB_DIR)/final.gds: $(REVB_DIR)/8_final.odb $(SLICE_DIR)/final.gds
