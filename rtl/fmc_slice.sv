@@ -320,11 +320,22 @@ module fmc_slice #(
   // ASSERTIONS
 `ifndef SYNTHESIS
   // Registers hold their power-up state until the first reset, so the checks are armed by it.
+  // From a random start the top's reset synchronizer can pulse this reset for a few cycles
+  // while the top's own logic still runs un-reset, so only a reset of 8 cycles or more arms
+  // them. The shortest reset at the top's pin lasts 16 cycles.
   bit reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
     if (reset) begin
-      reset_seen <= 1'b1;
+      if (reset_cycles < 8) begin
+        reset_cycles <= reset_cycles + 1;
+      end
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
     end
   end
 
