@@ -230,17 +230,19 @@ ci-signoff:
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
-# reads the slice's. The project's own checks follow on the final netlists. Each step prints
-# one line, and the target fails when any of them does.
-SIGNOFF_LEVELS := fmc_slice atsugi_fmc
+# reads the slice's, and revision B last, because it is laid out from revision A. The project's
+# own checks and the pin comparison of the two revisions follow. Each step prints one line, and
+# the target fails when any of them does.
+SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
 SIGNOFF_JOBS := 8
 # The run renews runs/signoff.csv, whose figures the record check compares.
 SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
-	check-slvt-final check-rate-loop
+	check-slvt-final check-rate-loop compare-pins
 
 signoff:
 	$(MAKE) gds-slice abstract-slice gds-top
+	$(MAKE) revb
 	@mkdir -p build/signoff $(CHECKS_DIR); \
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
