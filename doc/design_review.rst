@@ -161,10 +161,13 @@ exercises each case. It records coverage, not a result. Results are kept in the 
        ``act_last``, so the slices receive only whole tiles.
      - ``framing``
 
-Hold at FF (R11) was judged in the first whole sign-off run (r1). It holds in func mode at
-both levels (+8.9 ps in the slice, +10.1 ps at the top), but the hold cells came out far over
-the budget: 1,747 in the slice and 4,560 at the top against about 160 and 670, most of them on
-scan links and on the top's port paths. The register-port crossings missed hold in shift mode
-by 118.9 ps in that run and are listed as open. All testbench runs named above pass on the RTL
-at the commit that adds this note, and every run passes on the slice's synthesized and final
-netlists in the sign-off gate-level check of r1.
+Hold at FF (R11) was first judged in the whole sign-off run r1, where the hold cells came out far
+over the budget (1,747 in the slice and 4,560 at the top against about 160 and 670), most of
+them padding on scan links and port paths. With hold repair on misses only, the kit's delay
+cells and chains ordered by clock-gate branch, run r3 needs 144 hold cells at the slice's memory
+inputs and 674 at the top's, about one per input as budgeted, and 263 and 1,643 in all. Hold
+passes in both modes at every corner in r3 (+3.8 ps in the slice, +2.8 ps at the top). The
+counts by class are in the record of r3.
+
+R12 was judged in r3: the port registers of every edge sit within 20 ps of the mean arrival at
+every corner, and every port budget passes in both modes.

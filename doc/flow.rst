@@ -32,6 +32,17 @@ Running
      - Equivalence of the synthesized and the placed slice against the RTL
    * - ``make images``, ``make images-routed``
      - ``doc/images/<level>_placed.png`` and ``<level>_routed.png``
+   * - ``make revb``
+     - Revision B in ``build/pnr/atsugi_fmc_revb/``, laid out from revision A's final database
+       (see Revision B)
+   * - ``make compare-pins``
+     - The pin comparison of both revisions, ``doc/pin_comparison.rst``
+   * - ``make signoff``
+     - Both levels and revision B to GDS, the sign-off command whole on each, then the own
+       checks and the pin comparison, one line each
+   * - ``make handoff``
+     - GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions and of the
+       slice in ``build/handoff/``, after ``make signoff``
    * - ``make ci``
      - The slice through placement and equivalence, the top through placement, the own
        checks in ``scripts/`` and the sign-off groups that need no layout
@@ -173,8 +184,9 @@ before it sizes the core.
 
 The square root of the core area is 96.93 um, which is exactly 359 rows of 0.27 um, and the
 width of whole sites of 0.054 um for the same area is also 96.93 um. A margin of 1.08 um on each
-side gives a square die of 99.09 x 99.09 um. The stage recomputes these figures from each new
-netlist and prints them in its log.
+side gives a square die of 99.09 x 99.09 um. This outline was frozen with the RTL, so the
+stage now derives the core from ``DIE_WIDTH`` and ``DIE_HEIGHT`` and prints the utilization that
+the netlist reaches in it (47.0% before the clock tree, 50.0% routed in r3).
 
 * The two tile buffers stand flush with the east edge of the core, stacked around its middle, in
   R0. Their pins are on the west edge in M4, so they face the corner turn. The stack starts on a
@@ -514,16 +526,21 @@ The slice LEF (``write_abstract_lef -bloat_occupied_layers``) and one timing vie
 clock tree. Each view is written in a session that loads only its own corner, from the ``func``
 SDC without its ``set_driving_cell`` line, which would otherwise be counted into every arc.
 
+Revision B
+----------
+
+Revision B is a script stage on revision A's final database (``mk/revision_b.mk``,
+``flow/revb_*.tcl``). The floorplan stage takes off fill, taps, wires, the supply mesh and the
+clock tree, marks every cell other than buffers and delay cells as fixed in function, cuts the
+die to 167.184 um, moves the north pins down by 18.576 um and lowers the cells above the new
+core into it. The grid, clock tree, routing and final stages of revision A then run unchanged,
+with a hold margin of 12 ps (at 10 ps sign-off missed hold by 0.9 ps at FF into the index
+memory). The scan chains are not stitched again. Four checks close the run: no shape of any
+kind above 167.184 um (``ceded_strip.rpt``), scan chains equal to revision A's, the bump map in
+``signoff/atsugi_fmc_revb.toml`` equal to the one drawn on the routed M9 straps, and the parts
+of that file that repeat ``signoff/atsugi_fmc.toml`` equal to it.
+
 Open items
 ----------
 
-* The whole sign-off runs on record are those of the first routed layouts. The memory clock
-  taps through their own buffers, the port buffers, the slice's 2.7 um M5 straps and the hold
-  repair across the two clocks came after them, and are not yet signed off.
-* The top's static drop (7.4% on VDD and 15.8% on VSS, against 1.75%) sits at the east FIFO
-  macros. Sign-off counts each of them at about 7.4 mW, the Liberty view's own power and the
-  specification's 1.5 mW together, and no VSS bump lies east of x = 400 um. The grid over the
-  macro columns has to be made denser.
-* The top netlist is not checked for equivalence in the flow. Sign-off's equivalence and RTL
-  checks fail on the 8 slice ``scan_in`` pins that the chains rewire.
-* The top's own chains are not yet balanced against the slice chains they lead into.
+Open items and their figures are listed in ``signoff/pending`` and in the README.

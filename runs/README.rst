@@ -68,3 +68,43 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 4,199.3
      - ``r2_slice_signoff.rst``
+   * - t2
+     - ``atsugi_fmc``
+     - GDS, slack, clocks, electrical, ir
+     - -16.7
+     - see record
+     - -2.8; removal -43.5 (shift)
+     - 0
+     - not run
+     - see record
+     - ``r3_top_closure.rst``
+   * - t4
+     - ``atsugi_fmc``
+     - GDS, slack, clocks, electrical, ir, grid, equiv, rtl
+     - see record
+     - 0
+     - -3.4
+     - 0
+     - not run
+     - see record
+     - ``r3_top_closure.rst``
+   * - r3
+     - ``fmc_slice``
+     - ``make signoff``, whole sign-off
+     - +33.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,096.8
+     - ``r3_top_closure.rst``
+   * - r3
+     - ``atsugi_fmc``
+     - ``make signoff``, whole sign-off
+     - +43.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,817.7
+     - ``r3_top_closure.rst``
