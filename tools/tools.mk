@@ -9,6 +9,13 @@ export STAGE_HOOKS := $(CURDIR)/tools/hooks
 # $(call layout,SCRIPT,LOG)
 layout = laypnr --no-guess -exit -no_splash -threads $(THREADS) $1 > $2 2>&1
 
+# Steps and options of the layout tool's own, which the flow's scripts take from here. Hold
+# repair pads only the ends under its margin, which the tool otherwise does at ends that meet it
+# narrowly, and limit repair also buffers the nets of ports under case analysis.
+export LAYOUT_PROCS := $(CURDIR)/tools/layout.tcl
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+export DESIGN_REPAIR_OPTIONS := -case_ports
+
 # EQUIVALENCE
 EQUIVALENCE_LIBRARIES = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -42,7 +49,8 @@ endef
 equivalence = cd $1 && eqcheck --config $2
 
 # VERSIONS
-TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; eqcheck --version 2>&1 | head -1; \
+    sha256sum tools/layout.tcl | cut -c1-16) $(HOLD_REPAIR_OPTIONS) $(DESIGN_REPAIR_OPTIONS)
 
 # GDS
 # The layout tool streams the routed database with the kit's cell layouts and those of the
