@@ -18,7 +18,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 attach_macro_clocks $macro_taps
 global_connect
 detailed_placement
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
+balance_clock_tree $::env(CTS_MAX_SKEW)
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the port registers, which exists only now.
@@ -60,14 +60,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$::env(DESIGN_REPAIR_OPTIONS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Hold repair takes its delay from the kit's delay cells, which the dont-use list bars
 # elsewhere, and pads only ends under the margin. The weakest delay cells broke the slew limit
 # at SS on long wires (run t3), so limits are repaired again while they can still be resized.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$::env(DESIGN_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 estimate_parasitics -placement
@@ -78,8 +78,8 @@ if {[worst_slack -max] < 0} {
     set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_SL]
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$::env(DESIGN_REPAIR_OPTIONS)
     set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     estimate_parasitics -placement

@@ -13,10 +13,8 @@ detailed_route -output_drc $::env(RESULTS)/$::env(STAGE)_drc.rpt \
 # were repaired on estimates missed hold once routed. Timing is repaired again on the
 # extracted wires, with the delay cells freed for hold as before the route.
 unset_dont_use $::env(HOLD_CELLS)
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -hold_args [list -hold_missed_only] \
-    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports]
+repair_on_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) \
+    [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)]
 set_dont_use $::env(HOLD_CELLS)
 
 # ANTENNAS

@@ -18,14 +18,14 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTES
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$::env(DESIGN_REPAIR_OPTIONS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Hold repair takes its delay from the kit's delay cells, which the dont-use list bars
 # elsewhere, and pads only ends under the margin. The weakest delay cells broke the slew limit
 # at SS on long wires (run t3), so limits are repaired again while they can still be resized.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$::env(DESIGN_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

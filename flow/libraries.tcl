@@ -41,3 +41,6 @@ foreach corner $corners {
 # Barred cells are the platform's congestion list, the flops without a scan twin and, until
 # repair needs them, the SLVT cells.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Steps that the layout tool at hand gives under names of the flow's own.
+source $::env(LAYOUT_PROCS)

@@ -17,10 +17,11 @@ if {$::env(PORT_BUFFERS)} {
 }
 
 # REPAIR
-# Scan and test enables stand under case analysis in both modes, and repair leaves such nets
-# unbuffered unless told, so scan_en reached its flops at 0.348 ns against 0.32 (run t4).
+# Scan and test enables stand under case analysis in both modes. The layout tool's repair leaves
+# such nets unbuffered unless told (DESIGN_REPAIR_OPTIONS), and scan_en reached its flops at
+# 0.348 ns against 0.32 (run t4).
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -case_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) {*}$::env(DESIGN_REPAIR_OPTIONS)
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

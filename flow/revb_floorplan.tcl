@@ -93,7 +93,7 @@ foreach inst $clock_buffers {
 # Every cell but the buffers and delay cells keeps its master and connections, so that repair
 # can only add, size and remove those. Logic is neither rebuilt nor swapped, and no port is left
 # without a buffer.
-set_opt_config -keep_logic 1 -keep_port_buffers 1
+freeze_logic
 set frozen 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
