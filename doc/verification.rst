@@ -466,7 +466,14 @@ a reset that falls during the run, as before. With that change every run passes 
 synthesized and the final slice netlists from all four starts.
 
 These gate-level runs were made before the slice reset pipeline and the slice reset register
-were given their asynchronous clear, and have not been repeated since.
+were given their asynchronous clear. In run r3, after that change, every run passed on the
+slice's netlists, and the top's ``min_resets`` run (seed 4) still failed from two of the four
+starts on the framing assertion, three cycles in. With ``rst_n`` high from time zero, a random
+start of the top's reset synchronizer had pulsed the slice reset for a cycle, which armed the
+assertion while the top's input logic still ran un-reset. The slice's assertions are now armed
+only by a reset of 8 cycles or more (the shortest reset at the pin lasts 16), and every run then
+passed on both of the top's netlists from all four starts (``signoff run signoff/atsugi_fmc.toml
+--only crossings,gatesim,bench``, run t5).
 
 Reset from a random start
 -------------------------
