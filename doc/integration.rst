@@ -37,8 +37,66 @@ be completed by the next one. After ``rst_n`` the block does not accept activati
 software has committed a configuration.
 
 In test, ``test_mode`` bypasses the reset synchronizers and both clocks run at 100 MHz during
-shift. The block has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) with ``scan_en`` as the
-shift enable.
+shift, from one source. The block has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``) with
+``scan_en`` as the shift enable. Each chain enters a slice at its ``scan_in`` pin and runs
+through the top's flops to ``scan_out``. Chain 7 ends with the ``reg_clk`` flops behind a
+lockup latch, so ``scan_out[7]`` follows ``reg_clk`` and is read only while shifting.
+
+Clock at the ports
+~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers, so the SoC sees
+the block as a register clocked at that arrival. The figures below are those of sign-off run
+r4 (revision A) and r4 (revision B).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Mean ``clk`` insertion delay at SS, TT, FF
+     - 449, 322, 249 ps
+     - 451, 317, 243 ps
+   * - Mean ``reg_clk`` insertion delay at SS
+     - 497 ps
+     - 501 ps
+   * - Clock skew at SS
+     - 35.7 ps
+     - 33.8 ps
+   * - Port registers from the mean arrival, worst corner
+     - 19.9 ps
+     - 17.9 ps
+   * - ``reg_clk`` delay buffers at its root
+     - 10
+     - 10
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - Activation input and ``act_ready`` (west)
+     - 610 ps
+     - 4.0 ns
+   * - AXI (east)
+     - 420 ps
+     - 4.0 ns
+   * - Sequencer sideband (north)
+     - 375 ps
+     - 4.0 ns
+   * - Register port (south, on ``reg_clk``)
+     - 4.0 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out``
+     - 400 ps (chains held still)
+     - 4.0 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous, assertion within one core period
+     - timed inputs of the tester
+
+Minimum input delays are 0 at every port, counted from the same arrival.
 
 Power
 -----
@@ -78,11 +136,68 @@ currents are estimates. The specification gives 2.0 mW per ``fakeregfile_128x64`
 1.5 mW per ``fakeregfile_64x64`` (8) and 1.2 mW for the ``fakeram7_256x32``. The east end of
 the block, where the FIFO macros and the index table stand, draws the most current.
 
-Pins
-----
+.. list-table:: Static drop and power on the workload, at TT
+   :header-rows: 1
 
-The outline of revision A is 440 x 186 um. Exact coordinates and layers are those of the LEF
-abstract delivered with each revision.
+   * - Level
+     - Drop limit
+     - Drop
+     - Power
+   * - ``fmc_slice``
+     - 0.75%
+     - 0.41%
+     - 24.5 mW
+   * - ``atsugi_fmc``, revision A (slices as blocks)
+     - 1.75%
+     - 1.53%
+     - 172.3 mW
+   * - ``atsugi_fmc``, revision B
+     - 1.75%
+     - 1.64% (VDD), 2.08% (VSS), open
+     - 172.4 mW
+
+The power figures rest on the workload bench and on the memories' typical views, which are
+the only ones the kit gives for ``fakeregfile_64x64``, ``fakeram7_256x32`` and
+``fakeregfile_128x64``. They are therefore estimates, as are the timing figures of paths that
+touch those memories, which sign-off derates by 10% either way.
+
+Outline and pins
+----------------
+
+Revision A is 439.992 x 185.760 um and revision B 439.992 x 167.184 um. Exact coordinates are
+those of the LEF abstract delivered with each revision, and *Pin coordinates of revisions A and
+B* lists every pin of both. The block uses M1 to M7 for signals and M8 and M9 for its supply
+mesh over the whole outline, so the SoC routes nothing across it. There are no keep-outs
+outside the outline. Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the
+north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span in revision A (um)
+   * - West
+     - ``act_valid``, ``act_ready``, ``act_data[255:0]``, ``act_last``
+     - M4, M6
+     - y 101.2 to 117.9
+   * - East
+     - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*`` (201 pins)
+     - M4, M6
+     - y 103.8 to 137.7
+   * - North
+     - ``clk``, ``rst_n``, ``seq_credit``, ``seq_tile_done``, ``seq_tile_id[7:0]``
+     - M5, M7
+     - x 223.9 to 307.9
+   * - South
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - M5, M7
+     - x 215.4 to 224.0, between ``u_slice_1`` and ``u_slice_2``
+
+The west and east pins stay below 167.184 um, so revision B keeps them where they are. The
+north pins of revision B are 18.576 um lower, at the same x and on the same layers.
 
 .. list-table::
    :header-rows: 1
@@ -162,15 +277,31 @@ damaged. The bit is cleared by writing 1.
 Revision B
 ----------
 
-A later floorplan revision gives the top 10% of the block's height, 18.6 um along the north
-edge, to the ISP line buffer. Both revisions are delivered, each with GDS, LEF and Liberty
-abstracts, and with a comparison of pin coordinates.
-
-Revision B keeps:
+Revision B gives the top 10% of the block's height, 18.576 um along the north edge, to the ISP
+line buffer. It is laid out again from revision A's final database, with the same slices, the
+same logic and the same scan order. Only buffers and hold cells differ. It keeps:
 
 * the function, registers and port budgets,
-* the slice layouts and the top's logic (only buffers and hold cells differ),
-* the exact coordinates and layers of every pin on the west, south and east edges.
+* the exact coordinates and layers of every pin on the west, south and east edges,
+* the order and layers of the north pins, which move down with the edge.
 
-The outline of revision B is 440 x 167.4 um. Its north pins move down with the edge by 18.6 um,
-in the same order. No shape of the block lies in the ceded strip.
+No shape of the block lies in the ceded strip, the supply mesh and the bump map included.
+
+Hand-off views
+--------------
+
+``make handoff`` writes, for each revision and for the slice, the GDS, the LEF abstract, Liberty
+at SS, TT and FF, the final netlist, SPEF at each corner and the SDC of both modes into
+``build/handoff/``. Each Liberty view is written in a session with its corner alone loaded, from
+the SDC without the driving cell.
+
+Status
+------
+
+The slice is signed off: its whole sign-off run r4 passes every check. Revision A passes every
+check of its whole run but one, the mutant score of the testbench (25 of 30 against 26), which
+is open with its cause in ``signoff/pending``. It is therefore not signed off. Revision B
+passes every check but the same mutant score and its static drop on VSS (2.08% against 1.75%), at the FIFO bank next to its lower north edge, so it is not signed off either. The drop that revision B leaves to the SoC is therefore 0.33 points over its share, at that bank. The flat timing check of the project fails hold at the port inputs by
+11.5 ps at FF, because it counts the port budgets from the mean arrival over all flops, the
+slices' included. Sign-off counts them from the top's own flops, as these notes do, and passes.
+

@@ -108,3 +108,53 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 3,817.7
      - ``r3_top_closure.rst``
+   * - t5
+     - ``atsugi_fmc``
+     - crossings, gatesim, bench on the t4 layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - see record
+     - ``r3_top_closure.rst``
+   * - r4
+     - ``fmc_slice``
+     - ``make signoff``, whole sign-off
+     - +33.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,096.8
+     - ``r4_release.rst``
+   * - r4
+     - ``atsugi_fmc``
+     - ``make signoff``, whole sign-off
+     - +43.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,817.7
+     - ``r4_release.rst``
+   * - r4
+     - ``atsugi_fmc_revb``
+     - ``make signoff``, whole sign-off
+     - +7.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - see record
+     - ``r4_release.rst``
+   * - t6
+     - ``atsugi_fmc_revb``
+     - ir on the r4 layout, nets of the bump map swapped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - see record
+     - ``r4_release.rst``

@@ -9,37 +9,40 @@ macros.
 
 ![Routed top, slices along the south edge](doc/images/atsugi_fmc_routed.png)
 
-The design is **not signed off**. The slice `fmc_slice` passes a whole sign-off run (SIGNOFF
-PASS, run r2). The top `atsugi_fmc` reaches GDS and has had one whole sign-off run (r1) with
-open items, which are listed with their figures and causes in `signoff/pending` and below.
+The design is **not signed off** as a whole. The slice `fmc_slice` passes a whole sign-off
+run (SIGNOFF PASS). The top `atsugi_fmc` passes every check but one: its mutant score is 25 of
+30 against the bar of 26. Revision B of the top is laid out from revision A as an ECO and
+passes every check but two: the same mutant score, and its static drop on VSS (2.08% against 1.75%) at the FIFO bank next to its lower north edge. The open items, with their figures and causes, are in `signoff/pending` and below.
 
-The RTL is frozen at commit `af2198c`, its last change. After it, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The figures are from run r4, one `make signoff` run on a clean checkout of commit `73cfd01`,
+which rebuilds all three layouts to GDS, runs the sign-off command whole on each and then the
+project's own checks. Run names refer to `runs/`.
+
+The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
+its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
+slice's simulation-only assertions on a reset of 8 cycles or more.
 
 ## Targets and results
 
-Run r1 judged layouts from the flow just before its fixes were committed in `598909b`; run r2
-judged the slice layout that `598909b` builds. Bench figures are from commit `7eb3863`. The run names refer to `runs/`.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | setup WNS +52.9 ps (slice, r2), +9.9 ps (top, r1), extracted, propagated clocks | r1, r2 |
-| Hold at FF | 8 ps uncertainty | slice +9.5 ps in both modes (r2); top func +10.1 ps, shift **-118.9 ps** on 44 register-port crossing ends (r1) | r1, r2 |
-| Flat timing across the hierarchy | same | func setup +23.1 ps, hold +2.3 ps; shift hold **-76.8 ps** at FF | r1 netlists, `make check-flat-timing` |
-| Register-port clock | 10 ns, asynchronous | met | r1 |
-| Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | against the mean clock arrival | met in both modes at both corners | r1 |
-| Clock slew at TT | at most 60 ps (ASAP7) | 39.5 ps (slice, r2); **302 ps** (top, r1), at memory clock taps | r1, r2 |
-| Slice utilization | 47%, about square | 51.1% with clock, hold and port cells; 99.09 x 99.09 um | r2 |
-| Top outline | about 2.5:1, channels at most 12 um | 439.992 x 185.760 um, 2.37:1 (revision B 2.63:1), channels 9.77 to 10.21 um | r1, `make check-outline` |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held; 0 overflow, 0 router violations, DRC and LVS clean at both levels | r1 |
-| Static IR drop | slice 0.75%, top 1.75% | 0.41% (slice, r2); **15.8%** on VSS (top, east FIFO macros, r1) | r1, r2 |
-| SLVT share | at most 28% per level | 0% at both levels | r1 |
-| Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles; assertion in every bench run, seen to fire 3 cycles late | bench, `make check-rate-loop` |
-| Input throughput | at least 31.9 bytes per cycle | 32.000 | bench `workload` |
-| AXI throughput | at least 15.9 bytes per cycle | 16.000 | bench `workload` |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20, slice 28 of 30 and 16 of 20 | bench |
-| Coverage | 90% of lines and branches | top 99.4% and 98.2%, slice 100% and 100% | bench |
-| Size | about 27,000 cells per slice, 16,000 top | 21,149 per slice, 16,415 top after synthesis (`GROUPS` = 2) | p1 |
+| Target | Specification | Slice | Top, revision A | Top, revision B |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | +33.1 ps | +43.4 ps | +7.7 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +3.8 ps | +2.8 ps | +10.2 ps |
+| Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | from the mean clock arrival | met | met in both modes at every corner | met in both modes at every corner |
+| Port registers from the mean arrival | at most 30 ps (ASAP7) | 16.0 ps | 19.9 ps | 17.9 ps |
+| Clock slew at TT | at most 60 ps (ASAP7) | 37.0 ps | 40.7 ps | 38.0 ps |
+| Static IR drop | slice 0.75%, top 1.75% | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.64% (VDD), **2.08%** (VSS) |
+| Outline | slice about square at 47%; top about 2.5:1, channels at most 12 um | 99.09 x 99.09 um, 50.0% routed | 439.992 x 185.760 um, 2.37:1 | 439.992 x 167.184 um, 2.63:1 |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held, 0 router violations, DRC and LVS clean | same | same |
+| SLVT share | at most 28% per level | 0% | 0% | 0% |
+| Hold cells | about one per memory input (160, 670) | 263, 144 at memory inputs | 1,643, 674 at memory inputs | 1,972, 746 at memory inputs |
+| Power on the workload, TT | | 24.5 mW | 172.3 mW with the slices | 172.4 mW |
+| Size | about 27,000 cells per slice, 16,000 top | 21,180 | 16,368 (101,039 with the slices) | same logic |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | **25 of 30**, 20 of 20 | same RTL |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.1% | same RTL |
+| Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles, `make check-rate-loop` | | |
+| Input and AXI throughput | at least 31.9 and 15.9 bytes per cycle | 32.000 and 16.000 (bench `workload`) | | |
+| Flat timing across the hierarchy | both modes | | setup +11.8 ps; hold **-11.5 ps** at FF (see below) | not run |
 
 ## Layout of the repository
 
@@ -49,10 +52,11 @@ judged the slice layout that `598909b` builds. Bench figures are from commit `7e
 | `model/` | Bit-exact reference model in Python and the generator of `tests/cases/` |
 | `tb/` | Self-checking testbench (`atsugi_fmc_tb`, twelve runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Layout stages: floorplan, grid, scan, placement, views |
+| `flow/` | Layout stages: floorplan, grid, scan, placement, views, revision B |
+| `mk/` | Make targets of revision B and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items (`pending`) |
-| `scripts/` | Own checks: floorplan rules, SLVT share |
+| `scripts/` | Own checks (floorplan rules, SLVT share, scan shift, flat timing, resets, pin comparison) and the bump map |
 | `doc/` | Plan, interface, design review, integration notes, verification, constraints, flow |
 | `runs/` | Run table and records |
 
@@ -72,20 +76,41 @@ runs the model's self-tests and the floorplan and SLVT checks, and runs the sign
 It takes about 16 minutes.
 
 Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`, `make synth-top`,
-`make place-top`, `make equivalence-slice`, `make images`. A stage reruns only when the content
-of its inputs or settings changes.
+`make place-top`, `make equivalence-slice`, `make images`, `make revb`, `make compare-pins`.
+A stage reruns only when the content of its inputs or settings changes.
+
+The sign-off run is
+
+    make signoff
+
+It rebuilds the slice, revision A and revision B to GDS, runs the `signoff` command whole on
+each level (the slice first, then revision A, then revision B), and then the project's own
+checks: scan shift on every chain of both levels, four-state outputs after reset, the resets
+from a random start, flat timing in both modes, the floorplan and SLVT rules on the final
+layouts, the rate-loop bound and the pin comparison of the two revisions. It prints one line
+per level and per check and ends non-zero on any failure. It takes about two hours on 15 cores.
+Only SIGNOFF PASS from the `signoff` command counts as signed off. After it, `make handoff`
+writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and of the
+slice into `build/handoff/`.
 
 ## Open items
 
-Every known miss is listed in `signoff/pending` with its figure and cause. The main ones:
+Every known miss is listed in `signoff/pending` with its figure and cause.
 
-- IR drop at the top's east end, where the eight FIFO macros draw about 59 mW by their Liberty
-  views and the grid over the macro columns has too few straps.
-- Clock slew at the top's memory clock taps and hold in shift mode on the register-port
-  crossings. The flow's fixes passed at the slice (r2) but the top has not been signed off with
-  them.
-- The top's gate-level runs, where the slice RTL assertions fire from random starts before the
-  reset reaches the slices.
-- The top's equivalence at the eight slice scan inputs, which the chain stitching moves.
-- The hold cells, far over the plan's budget at both levels.
-- The locked size limits plan twice the specification's cell counts; our own rows record it.
+- **Top mutants** (`atsugi_fmc:mutants:all`): 25 of 30 caught against 26. Survivors 1, 2, 5 and
+  17 are equivalent. Survivor 13, the admission term of `fmc_input.sv:107` stuck at 1, differs
+  only in the cycle at which a commit closes admission, which the interface leaves free, so no
+  test that keeps to the interface can catch it. Two attempts were made, recorded in
+  doc/verification.rst. This is the only item that keeps revision A from SIGNOFF PASS.
+- **Flat timing** (own check, `make check-flat-timing`): setup passes (+11.8 ps), hold at FF
+  fails by 11.5 ps at the top's port inputs. Flat timing takes the port budgets from the mean
+  clock arrival over all flops, the slices' included, which lies 14 ps earlier at FF than the
+  mean over the top's own flops that sign-off uses, and there hold passes (+2.8 ps).
+- **Revision B static drop** (`atsugi_fmc_revb:ir:drop/VSS`): 2.08% on VSS against 1.75% at the
+  upper FIFO bank of `g_drain[3]`, 3 um below revision B's north edge. The five bump rows of the
+  smaller outline leave only a VDD bump near that bank. With the nets of the bump map swapped,
+  VSS passes and VDD fails there by 2.04% (run t6). Revision A, with the same grid and columns,
+  reaches 1.53%.
+- **Revision B mutants** (`atsugi_fmc_revb:mutants:all`): the same RTL and testbench, the same 25
+  of 30.
+RELEASE_NOTE
