@@ -416,8 +416,8 @@ slice's GDS. The memories have no layout and are allowed empty.
 Results
 -------
 
-Figures are from the whole sign-off runs on the first routed layouts, on extracted parasitics,
-with setup at SS and hold at FF. The top times the slices through their routed views.
+Figures are from the whole sign-off runs of r4 (``make signoff``), on extracted parasitics, with
+setup at SS and hold at FF. The top times the slices through their routed views.
 
 .. list-table::
    :header-rows: 1
@@ -425,52 +425,62 @@ with setup at SS and hold at FF. The top times the slices through their routed v
    * - Figure
      - ``fmc_slice``
      - ``atsugi_fmc``
+     - Revision B
    * - Die (um)
      - 99.09 x 99.09
-     - 439.992 x 185.76
+     - 439.992 x 185.760
+     - 439.992 x 167.184
    * - Placed cells, without fill and taps
-     - 24,615
-     - 29,376
+     - 23,340
+     - 25,448
+     - 26,164
    * - Cell area (um\ :sup:`2`)
-     - 4,194.6
-     - 4,141.3
+     - 4,096.8
+     - 3,817.7
+     - see the record of r4
    * - Utilization
-     - 51.0%
-     - 57.1%
+     - 50.0%
+     - 56.7%
+     - 63.0%
    * - Setup slack, ``func``
-     - +42.9 ps
-     - +9.9 ps
-   * - Hold slack, ``func``
-     - +8.9 ps
-     - +10.1 ps
-   * - Hold slack, ``shift``
-     - +8.9 ps
-     - -118.9 ps (44 endpoints)
+     - +33.1 ps
+     - +43.4 ps
+     - +7.7 ps
+   * - Hold slack, both modes
+     - +3.8 ps
+     - +2.8 ps
+     - +10.2 ps
    * - Mean clock latency at SS
-     - 230 ps
-     - 402 ps
+     - 222 ps
+     - 449 ps (``reg_clk`` 497 ps)
+     - 451 ps (``reg_clk`` 501 ps)
    * - Clock slew at TT (limit 60 ps)
-     - 96.6 ps
-     - 302.1 ps
-   * - Overflow, router violations
-     - 0, 0
-     - 0, 0
-   * - DRC markers beyond those of stock blocks
-     - 0
-     - 0
+     - 37.0 ps
+     - 40.7 ps
+     - 38.0 ps
+   * - Hold cells (at memory inputs)
+     - 263 (144)
+     - 1,643 (674)
+     - 1,972 (746)
+   * - Overflow, router violations, DRC markers
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
    * - Static drop (limit)
-     - 0.91% (0.75%)
-     - 15.8% (1.75%)
-   * - Power at TT
+     - 0.41% (0.75%)
+     - 1.53% (1.75%)
+     - 2.08% on VSS (1.75%)
+   * - Power at TT on the workload
      - 24.5 mW
-     - 173.0 mW, the slices included
+     - 172.3 mW, the slices included
+     - 172.4 mW
    * - SLVT
      - 0%
      - 0%
+     - 0%
 
-The record of the run gives the failing items, their causes and the fixes that followed them.
-With those fixes the slice was laid out again, and the flow's own extraction reads +45.5 ps of
-setup and +9.8 ps of hold, with no router violation.
+The flow's own final slack was +28.5 ps of setup and +6.1 ps of hold in the slice, and +27.6 ps
+and +10.2 ps at the top.
 
 Checks
 ------
