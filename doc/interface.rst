@@ -405,7 +405,7 @@ it has read them; an accepted commit releases them all.
 Slice ports
 -----------
 
-Every slice port is registered inside the slice. No ready signal crosses the boundary.
+Every slice port but ``rst_n`` is registered inside the slice. No ready signal crosses the boundary.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,8 @@ Every slice port is registered inside the slice. No ready signal crosses the bou
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - Core clock and the top's synchronized core reset (synchronous, active low).
+     - Core clock and the top's core reset, active low. It clears the slice's reset register at
+       once and is released on a clock edge, through the top's synchronizer.
    * - ``pix_valid``, ``pix_data[63:0]``, ``pix_last``
      - in
      - One pixel of the slice's 8 channels. ``pix_last`` marks pixel 63. Only whole tiles
