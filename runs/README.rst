@@ -158,3 +158,13 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - not run
      - see record
      - ``r4_release.rst``
+   * - r4 release
+     - ``fmc_slice``
+     - ``signoff run --release`` on r4's layout
+     - +33.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,096.8
+     - ``r4_release.rst``

@@ -169,4 +169,16 @@ port inputs, as in r3 and for the cause given there.
 Not run
 -------
 
-NOTRUN
+``signoff run signoff/fmc_slice.toml --release`` then ran from a clean checkout of
+``46e2559``, which records r4's figures in ``runs/signoff.csv`` and builds r4's layouts byte for
+byte, on r4's build folder. It passed (excerpt)::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS fmc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run was not made on either revision of the top. Each has open rows, which a
+release run fails, and the session had no time left for it. Release 1.0 is therefore not made,
+and no tag was set.
+
+``make handoff`` built all 33 views of the slice and both revisions from r4's outputs.

@@ -113,4 +113,7 @@ Every known miss is listed in `signoff/pending` with its figure and cause.
   reaches 1.53%.
 - **Revision B mutants** (`atsugi_fmc_revb:mutants:all`): the same RTL and testbench, the same 25
   of 30.
-RELEASE_NOTE
+- **Release 1.0 is not made.** After r4, `signoff run --release` passed on the slice (SIGNOFF
+  PASS, 29 checks, the record included) from a clean checkout of `46e2559`, whose layouts are
+  those of r4 byte for byte. It was not run on either revision of the top, whose open rows it
+  would fail, and no `v1.0` tag exists.
