@@ -151,17 +151,17 @@ Sign-off figures, with setup at SS and hold at the worst corner of both modes:
 
 The project's own checks on r4's netlists and parasitics:
 
-The own checks ran as separate make calls of the same targets on r4's outputs, beside the run,
-and then in the run itself::
+The own checks ran as separate make calls of the same targets on r4's outputs beside the run,
+with the same results, and then in the run itself, which printed::
 
+   check-scan-shift: pass
    check-four-state: pass
    check-reset-start: pass
+   check-flat-timing: FAIL (build/checks/check-flat-timing.log)
    check-floorplan-final: pass
    check-slvt-final: pass
    check-rate-loop: pass
    compare-pins: pass
-   check-flat-timing: FAIL
-   check-scan-shift: pass
 
 Flat timing met setup by +11.8 ps in both modes and failed hold at FF by 11.5 ps at the top's
 port inputs, as in r3 and for the cause given there.
