@@ -11,6 +11,26 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
     read_liberty $lib_dir/$macro.lib
 }
 
+# PORT BUDGETS
+# The top's sign-off sees the slices as timing views, so its port budgets count from the mean
+# clock arrival at the top's own registers. Linked flat, the slices' registers would move that
+# mean, so a first session links the views, reads the constraints and writes them out with the
+# reference register that they chose, and the flat session reads those.
+if {$::env(REFERENCE_SDC) ne ""} {
+    read_liberty $::env(SLICE_VIEW)
+    read_verilog $::env(TOP_NETLIST)
+    link_design atsugi_fmc
+    if {$::env(TOP_SPEF) ne ""} {
+        read_spef $::env(TOP_SPEF)
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $::env(REFERENCE_SDC)
+    puts "flat reference written"
+    exit 0
+}
+
 # NETLISTS
 # The slice module comes from its own netlist, so the top links it flat in place of its view.
 read_verilog $::env(SLICE_NETLIST)
