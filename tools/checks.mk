@@ -52,11 +52,11 @@ check-rate-loop:
 check-flat-timing:
 	scripts/check_flat_timing --top-netlist $(call final_netlist,atsugi_fmc) --slice-netlist $(call final_netlist,fmc_slice) \
 		--parasitics $(call final_parasitics,atsugi_fmc) $(call final_parasitics,fmc_slice) \
-		--work $(CHECKS_DIR)/flat_final --timer '$(CHECK_TIMER)'
+		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final --timer '$(CHECK_TIMER)'
 
 check-flat-timing-placed: placed-netlists
 	scripts/check_flat_timing --top-netlist $(call placed_netlist,atsugi_fmc) --slice-netlist $(call placed_netlist,fmc_slice) \
-		--no-parasitics --work $(CHECKS_DIR)/flat_placed --timer '$(CHECK_TIMER)'
+		--slice-views $(SLICE_DIR) --no-parasitics --work $(CHECKS_DIR)/flat_placed --timer '$(CHECK_TIMER)'
 
 # OUTLINE OF BOTH REVISIONS
 check-outline:
