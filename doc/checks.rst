@@ -47,7 +47,10 @@ Checks
    * - ``check-flat-timing``
      - Both netlists linked flat, both levels' parasitics (a slice's read under its instance
        path), the NLDM libraries of every Vt and the macros' views, the ``func`` and ``shift``
-       constraints of the top
+       constraints of the top. The constraints are first read in a session that links the
+       slices as their timing views, as the top's sign-off does, and written out with the
+       reference register that the port budgets chose there, so that the budgets count from the
+       mean arrival at the top's own registers and not from one that includes the slices'.
      - Setup slack at SS and hold slack at FF are not negative in either mode, and at most 1% of
        the nets have unannotated drivers.
    * - ``check-rate-loop``
@@ -177,7 +180,7 @@ Seen to fail
      - Exit 2
    * - Flat timing
      - Clock periods cut by 20% (``--period-scale 0.8``)
-     - Exit 1: ``func`` setup at SS -104.4 ps, TNS -23,758 ps
+     - Exit 1: ``func`` setup at SS -155.3 ps, TNS -158,273 ps (netlists and parasitics of r4)
    * - Flat timing
      - Routed netlist missing
      - Exit 2: missing input
