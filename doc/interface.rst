@@ -273,9 +273,39 @@ A write to ``COMMIT`` is acknowledged only when the commit has finished.
 5. Admission reopens, ``STATUS.configured`` is set, and the write is acknowledged.
 
 Tiles admitted before a commit are therefore packed, addressed and indexed entirely with the
-old configuration. A first beat accepted in the cycle that a commit closes admission waits
-in the input buffer and starts the first tile after the commit. Register writes during a commit cannot happen, because the port serves one
+old configuration. Register writes during a commit cannot happen, because the port serves one
 access at a time.
+
+Admission closes within a window of core cycles after the ``COMMIT`` request. The request is
+taken at the first rising edge of ``reg_clk`` at which ``reg_req`` is high, provided that edge
+comes two or more ``reg_clk`` cycles after the edge at which ``reg_ack`` fell for the previous
+access, with no ``reg_rst_n`` in between. Cycle 0 of the commit is the first rising edge of
+``clk`` after that ``reg_clk`` edge, and cycle ``n`` is the ``n``-th rising edge after cycle 0.
+A first beat accepted at the pins in cycle ``n`` belongs to a tile as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle ``n``
+     - Tile
+   * - 1 or earlier
+     - Admitted under the old configuration
+   * - 2 or 3
+     - Either
+   * - 4 or later
+     - First tile after the commit
+
+The request level crosses to ``clk`` through a two-flop synchronizer whose first flop takes it
+in cycle 0. The sequencer starts the command in cycle 2 and closes admission in cycle 3. A first
+beat is taken from the pin register one cycle after it was accepted, so a beat accepted up to
+cycle 2 is admitted and one accepted in cycle 3 or 4 waits in the input buffer. From cycle 5 on
+``act_ready`` stays low at the tile boundary until the commit has finished. A ``reg_clk`` edge
+inside the setup or hold window of a ``clk`` edge can be taken one ``clk`` edge earlier or
+later, which moves all of these cycles by one. The table allows for that, so it holds for every
+phase of ``reg_clk`` against ``clk``.
+
+A first beat accepted while a short tile is padded waits behind the padding, so it may start the
+first tile after the commit even when it was accepted in cycle 1 or earlier.
 
 Reset behaviour
 ---------------

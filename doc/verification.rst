@@ -30,11 +30,14 @@ progress then. A tile waiting at the pins that the design cannot admit (not conf
 the block full with writes stalled) counts as new. Commits in the runs are placed so that no
 other case arises: the request goes out within the first 12 beats of a tile, or with the source
 paused at a tile boundary. The close race at the end of ``commit_traffic`` is the exception.
-There the source waits at a tile boundary and presents the first beat 1 to 16 cycles after the
-request, too early for the commit to have finished. A first beat taken at its first try is held
-back from the model until the pins decide. If ``act_ready`` falls inside the tile, the tile waits
-in the input buffer and is new. If all 64 beats are taken, it was admitted and is old. A commit
-acknowledged before either fails the run.
+There the source waits at a tile boundary, and its first beat is accepted in a chosen cycle of the
+commit, numbered as in *Atsugi-FMC interface*, section *Commit*. The testbench records the rising
+edge of ``reg_clk`` that takes the ``COMMIT`` request and counts the ``clk`` edges from there. A
+first beat taken at its first try is held back from the model until the pins decide. If
+``act_ready`` falls inside the tile, the tile waits in the input buffer and is new. If all 64
+beats are taken, it was admitted and is old. The tile is then held to the window of *Commit*. A
+tile accepted in cycle 4 or later that is taken whole fails the run, and so does one accepted in
+cycle 1 or earlier that is held. A commit acknowledged before the pins decide also fails the run.
 
 The register master serves one access at a time from a single process and keeps the four-phase
 handshake of *Atsugi-FMC interface*, section *Register port*. Reads are compared with what the
@@ -53,7 +56,8 @@ Checks
      - Low in reset and until an accepted commit. No tile admitted under a new configuration
        before the old tiles have left the block. Admission within two tiles plus the
        ``seq_credit`` count, and below 256 unreleased index entries. At most two beats taken
-       while a short tile is padded.
+       while a short tile is padded. A first beat accepted in cycle 4 or later of a commit is
+       not admitted under the old configuration, and one accepted in cycle 1 or earlier is.
    * - ``m_axi_aw*``
      - Address and length of every burst, format (bits 3:0 and 7:4 zero), held while
        ``m_axi_awready`` is low, at most 16 bursts outstanding.
@@ -118,10 +122,11 @@ Runs
        slices, and its FIFO fills first while writes are stalled. Admission must wait for its tile
        buffers. New weights, budget and base are then committed with tiles in the block and the
        next tile waiting at the pins. Then a commit inside a tile under random traffic, and a
-       repeated commit at full rate. Last, 16 commits whose request leads the first beat of a
-       tile by 1 to 16 core cycles, so that first beats are taken in the cycle that admission
-       closes and wait in the input buffer. The run prints how many did (on the RTL 2 held, 8
-       admitted before the close and 6 waiting at the pins).
+       repeated commit at full rate. Last, 24 commits whose first beat is accepted in cycles -2
+       to 5 of the commit, each at three phases of ``reg_clk``. The run prints the outcome by
+       cycle and fails unless three first beats or more were accepted before cycle 2 and three
+       in cycle 4 or later. On the RTL, beats of cycles -2 to 2 are admitted, those of cycles 3
+       and 4 are held and those of cycle 5 wait at the pins, three commits each.
      - R6, S1, *Commit*
    * - ``+test=reg_resets``
      - ``reg_rst_n`` in each ``reg_clk`` cycle of writes and reads with traffic running.
@@ -212,10 +217,12 @@ Results
 -------
 
 All 12 runs pass against the RTL in Verilator and in the four-state simulator, both repeated
-with the close race in ``commit_traffic``. The two simulators draw other random numbers, so the
-cycle counts of the directed runs differ by less than 1%, the ``random`` runs take other paths
-(28,788 and 19,438 cycles in the four-state simulator), and its close race holds 3 first beats,
-admits 7 and leaves 6 waiting at the pins. ``min_resets`` also passes from random flop values
+with the earlier close race of 16 commits in ``commit_traffic``, which was timed from the rise
+of ``reg_req``. The race of 24 commits described above was run in Verilator only. The two
+simulators draw other random numbers, so the cycle counts of the directed runs differ by less
+than 1%, the ``random`` runs take other paths (28,788 and 19,438 cycles in the four-state
+simulator), and its earlier close race held 3 first beats, admitted 7 and left 6 waiting at the
+pins. ``min_resets`` also passes from random flop values
 (``+verilator+rand+reset+2`` and the four-state simulator's random two-state start). Times are
 single-thread Verilator runs on the build machine.
 
@@ -235,8 +242,8 @@ single-thread Verilator runs on the build machine.
      - 14,864
      - 1.5
    * - ``commit_traffic``
-     - 21,165
-     - 2.6
+     - 25,611
+     - 3.0
    * - ``reg_resets``
      - 31,687
      - 3.1
@@ -267,7 +274,12 @@ all 12 runs with 15.4 s of simulation in all, against the 40 s that it allows. T
 with the vectors of all 17 cases. Other seeds of ``random``, ``backpressure``, ``min_resets`` and
 the directed runs also pass. Repeated on the tree of 64b4173 (``--only bench,coverage -j 2``, out
 folder ``build/signoff/verif2_bench``) on a loaded machine, all 12 runs pass with 20.7 s of
-simulation, and the runs reach 100% of the lines and 99.1% of the branches.
+simulation, and the runs reach 100% of the lines and 99.1% of the branches. With the close race
+of 24 commits (``--only bench -j 2``, out folders ``build/signoff/mutant_bench_top`` and
+``build/signoff/mutant_bench_slice``) all 12 runs pass at both levels, with 14.6 s of simulation
+at the top. The ``commit_traffic`` row above is from that testbench. In both runs the close race
+gives the outcome of the table above, and cycle 0 falls 0.059 to 0.923 ns after the ``reg_clk``
+edge, which covers the core period.
 
 Eight faults were put into copies of the RTL by hand to see that the checks bite. Seven were
 caught: a missing release clamp (``index_release``), ``seq_credit`` stuck low (every run), a
@@ -283,14 +295,15 @@ Mutants
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, at
 each level. The slice level draws inside ``u_slice_0`` and runs the same 12 runs. The figures
-below are from the RTL of 30c0876 with the testbench that contains the close race::
+below are from the RTL of f55dd87 with the close race timed from the ``COMMIT`` request::
 
-   signoff run signoff/atsugi_fmc.toml --only mutants -j 2 --out build/signoff/verif_mutants_top
-   signoff run signoff/fmc_slice.toml --only mutants -j 2 --out build/signoff/verif_mutants_slice
+   signoff run signoff/atsugi_fmc.toml --only mutants -j 2 --out build/signoff/mutant_mut_top
+   signoff run signoff/fmc_slice.toml --only mutants -j 2 --out build/signoff/mutant_mut_slice
 
-The top was run again on the tree of 64b4173, whose RTL and testbench are those of the first
-run (out folder ``build/signoff/verif2_mutants_top``). It gives the same figures and the same
-five survivors.
+The draw depends on the RTL alone and is that of the earlier runs with the race of 16 commits
+(out folders ``build/signoff/verif_mutants_top``, ``build/signoff/verif_mutants_slice`` and
+``build/signoff/verif2_mutants_top``). These gave 25 of 30 at the top, with top 13 as a fifth
+survivor, and the slice figures below.
 
 .. list-table::
    :header-rows: 1
@@ -299,17 +312,17 @@ five survivors.
      - All
      - Control
    * - ``atsugi_fmc``
-     - 25 of 30 (83.3%), below the bar of 85%
+     - 26 of 30 (86.7%)
      - 20 of 20
    * - ``fmc_slice``
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
 
-The top misses its bar by one mutant. Against the last recorded run (26 of 30) it has one
-survivor more, a weight row of slice 3 that loads the configuration bus in reset instead of
-zero (top 1). No test can catch it, because no output depends on it. Every survivor at both
-levels was checked in the same way, and we found none that a test at the pins can catch. Each
-one is listed below with the reason.
+Both levels meet their bars. The top check took 1,025 s. It still reports a failure, for the
+row ``atsugi_fmc:mutants:all`` of ``signoff/pending``, under which nothing fails now, so that row
+must be removed. Top 13 is caught by the close race (see below). The four survivors at the top
+and the six at the slice level were each checked by hand, and we found none that a test at the
+pins can catch. Each one is listed below with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -336,18 +349,6 @@ one is listed below with the reason.
      - Equivalent. The bit is high without ``draining`` only in the cycle between a tile being
        written to buffer 1 and its drain starting. That tile is still in the block, so
        ``STATUS.block_empty`` is low and the commit does not act on ``slice_idle``.
-   * - top 13
-     - ``fmc_input.sv:107``, a first beat taken from the input buffer without the admission
-       check
-     - Not visible against *Atsugi-FMC interface*. A first beat waits in the input buffer only
-       when it was accepted in the cycle that a commit closed admission. The mutant admits it
-       under the old configuration. At the pins this is what a design does that lowers
-       ``act_ready`` one cycle before it closes admission, which *Commit* allows, because the
-       cycle in which admission closes is not seen at the pins. The close race of
-       ``commit_traffic`` reaches the case. On the RTL it reports 2 first beats held, 8
-       admitted and 6 waiting at the pins, and under the mutant (``+signoff_mutant=13`` on the
-       sign-off bench) 0 held, 10 admitted and 6 waiting, and passes. No other case reaches
-       the mutant (see below).
    * - top 17
      - ``fmc_tile_buffer.sv:12``, the read enable of tile buffer 1 of slice 3 stuck high
      - Equivalent. The register file reads the held address in every cycle, but the packer
@@ -380,11 +381,12 @@ one is listed below with the reason.
        packer takes the top plane when a drain starts. A tile enters a slice only with a free
        buffer, which puts the end of the older drain before the new tile.
 
-We looked for a case outside the close race in which *Atsugi-FMC interface* fixes what top 13
-changes, and found none. The mutant acts only on a first beat that is already in the pin
-register or the input buffer while admission is shut. At a tile boundary ``act_ready`` is loaded
-from the same admission flag as ``take``, at least two cycles before the beat that it lets in
-reaches ``take``. Of the terms of that flag, ``configured`` falls only with ``rst_n``, which
+Top 13 (``fmc_input.sv:107``, the admission term of ``take`` stuck at 1) survived the earlier
+runs, because *Commit* did not say when admission closes. The mutant takes a first beat from the
+pin register or the input buffer without the admission check, so it acts only on a first beat
+that is already there while admission is shut. At a tile boundary ``act_ready`` is loaded from
+the same admission flag as ``take``, at least two cycles before the beat that it lets in reaches
+``take``. Of the terms of that flag, ``configured`` falls only with ``rst_n``, which
 also empties the pin register and the input buffer. The credit and index terms fall only after
 an admission, two or three cycles later, while the ``act_ready`` that lets in the next first
 beat is loaded at least 60 cycles after it, because at most three beats wait between the pins
@@ -393,8 +395,8 @@ and ``take``. A tile presented before the first commit, with the tile buffers us
 RTL and in the mutant alike. Only the close of a commit shuts admission in time.
 
 We confirmed this with a copy of ``fmc_input.sv`` outside the project that counts the cases
-below, built with the unchanged testbench and run on the 12 runs, which all passed. It reads
-internal signals, so it is not part of the testbench.
+below, built with the testbench of the race of 16 commits and run on the 12 runs, which all
+passed. It reads internal signals, so it is not part of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -418,9 +420,24 @@ internal signals, so it is not part of the testbench.
      - none
      - 0
 
-On this draw the bar is therefore out of reach for a test that follows *Atsugi-FMC interface*.
-Top 1, 2, 5 and 17 are equivalent, and *Commit* leaves top 13 free. Top 13 would become
-testable only if *Commit* tied the cycle in which admission closes to the pins.
+*Commit* now gives the window from the request to the close of admission, derived from the
+request synchronizer and the sequencer, and the close race accepts first beats in every cycle of
+it. The mutant admits the first beats of cycle 4 under the old configuration, and
+``commit_traffic`` fails on each of the three (``mutants/runs/13.log`` in
+``build/signoff/mutant_mut_top``, which its ``.cmd`` file repeats with ``+signoff_mutant=13``)::
+
+   BENCH FAIL 21711.886 ns cycle 23147: first beat accepted in cycle 4 of the commit admitted under the old configuration
+   BENCH FAIL 22232.476 ns cycle 23702: first beat accepted in cycle 4 of the commit admitted under the old configuration
+   BENCH FAIL 22762.446 ns cycle 24267: first beat accepted in cycle 4 of the commit admitted under the old configuration
+   close race: accepted in cycle 4, 0 held, 3 admitted
+   BENCH FAIL commit_traffic: 3 errors
+
+In cycle 3 the RTL holds the beat and the mutant admits it, but that cycle lies in the open part
+of the window and is not judged. Both checks of the race were also seen to fail on a bad input,
+with copies of the testbench outside the project. A sweep that stops at cycle 3 fails with
+``close race took 0 first beats from cycle 4 on and 12 before cycle 2, 3 of each needed``, and
+a window that expects the old configuration up to cycle 3 fails with ``first beat accepted in
+cycle 3 of the commit held for the new configuration``.
 
 Two top-level survivors of earlier runs were caught by sharper runs. A merge that starts a tile
 before all four streams are in its FIFOs leaves gaps on W that the whole workload averages away,
@@ -524,9 +541,10 @@ Not covered
   checked.
 * An ``INDEX`` read in the very cycle of the index write is not aimed at. Reads during traffic
   only touch entries whose tile has started on W.
-* The cycle in which a commit closes admission is not seen at the pins, so a first beat
-  accepted in that cycle may be admitted under the old configuration without failing a run
-  (top mutant 13, which no other case reaches).
+* The window of *Commit* leaves cycles 2 and 3 open for the request synchronizer, so a design
+  that closes admission one cycle earlier or later than the RTL still passes the close race.
+  The testbench runs without delays and never shows the synchronizer taking a request one edge
+  early or late.
 * ``act_ready`` during padding is held to at most two accepted beats, which allows a two-entry
   skid buffer. The exact cycle where it falls is not checked.
 * Scan ports are held at zero (``scan_en`` and ``test_mode`` low). Scan shift has its own
