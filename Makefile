@@ -84,7 +84,8 @@ FLOORPLAN_SETTINGS := TAP_CELL CORE_UTILIZATION CORE_MARGIN DIE_WIDTH DIE_HEIGHT
 	SLICE_CHANNEL NORTH_RESERVE AXI_ZONE MACRO_COLUMN_GAP SLICE_PIN_CLEARANCE MACRO_HALO \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_CELLS \
 	CELL_VTS DONT_USE_CELLS M7_STRAP_WIDTH M7_STRAP_PITCH M7_STRAP_OFFSET
-GRID_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO M5_STRAP_PITCH M7_STRAP_WIDTH M7_STRAP_PITCH M7_STRAP_OFFSET
+GRID_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO M5_STRAP_PITCH M7_STRAP_WIDTH M7_STRAP_PITCH M7_STRAP_OFFSET \
+	MEMORY_M7_PITCH MEMORY_M7_OFFSET
 SCAN_SETTINGS := SCAN_EXCLUDE
 PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLEW_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS PORT_BUFFERS
 CTS_SETTINGS := REPAIR_CORNERS MACRO_CLOCK_PINS CLOCK_TAP_BUFFER CLOCK_DELAY_MATCH CLOCK_DELAY_BUFFER \
@@ -231,8 +232,9 @@ ci-signoff:
 # SIGN-OFF
 # Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
 # reads the slice's, and revision B last, because it is laid out from revision A. The project's
-# own checks and the pin comparison of the two revisions follow. Each step prints one line, and
-# the target fails when any of them does.
+# own checks and the pin comparison of the two revisions read the slice's and revision A's
+# sign-off folders, so they run beside revision B's sign-off, and compare-pins waits for its
+# layout only. Each step prints one line, and the target fails when any of them does.
 SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
 SIGNOFF_JOBS := 8
 # The run renews runs/signoff.csv, whose figures the record check compares.
@@ -240,26 +242,32 @@ SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
 	check-slvt-final check-rate-loop compare-pins
 
+signoff_level = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
+	> build/signoff/$1_full.log 2>&1; \
+	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/$1_full.log | tail -1); \
+	echo "$1: $${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_levels.txt; \
+	test "$$verdict" = "SIGNOFF PASS"
+
 signoff:
 	$(MAKE) gds-slice abstract-slice gds-top
 	$(MAKE) revb
 	@mkdir -p build/signoff $(CHECKS_DIR); \
+	rm -f $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$${level}_full \
-			> build/signoff/$${level}_full.log 2>&1; \
-		verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/$${level}_full.log | tail -1); \
-		echo "$$level: $${verdict:-no verdict}"; \
-		test "$$verdict" = "SIGNOFF PASS" || status=1; \
+	for level in $(filter-out atsugi_fmc_revb,$(SIGNOFF_LEVELS)); do \
+		$(call signoff_level,$${level}) || status=1; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	( for check in $(SIGNOFF_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \
 			echo "$$check: FAIL ($(CHECKS_DIR)/$$check.log)"; \
-			status=1; \
 		fi; \
-	done; \
+	done > $(CHECKS_DIR)/signoff_checks.txt ) & checks=$$!; \
+	$(call signoff_level,atsugi_fmc_revb) || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
+	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
 
 # Floorplan and threshold-voltage rules on the final layouts.
