@@ -19,6 +19,9 @@ export MACRO_CELLS := fmc_slice fakeregfile_64x64 fakeram7_256x32
 export M7_STRAP_WIDTH := 0.544
 export M7_STRAP_PITCH := 10.8
 export M7_STRAP_OFFSET := 2.0
+# Revision A's memories take M7 at the core pitch only.
+export MEMORY_M7_PITCH :=
+export MEMORY_M7_OFFSET :=
 
 # SCAN
 # Synchronizer first stages stay out of the chains.

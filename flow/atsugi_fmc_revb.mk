@@ -21,7 +21,15 @@ REVB_PLACE_SETTINGS := SLEW_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS
 # behind the tree aims 12 ps above zero (+4.6 ps at sign-off, run revb_t3_slack).
 REVB_HOLD_MARGIN := 12
 
+# GRID
+# Over the memories M7 straps stand at a quarter of the core pitch, so that each upper FIFO bank,
+# 3 um below the north edge, has three straps of each net to the M8 mesh.
+REVB_MEMORY_M7_PITCH := 2.7
+REVB_MEMORY_M7_OFFSET := 0.6
+
 # BUMP MAP
 # The sign-off configuration holds the bump map of revision B, drawn on the M9 straps of its
-# routed layout with revision A's pitch, stagger and pad.
-REVB_BUMP_OPTIONS := --layer M9 --pitch 32.4 --stagger 10.8 --pad 16
+# routed layout with revision A's pitch, stagger and pad. Its rows are placed so that the top row
+# crosses the upper FIFO banks with VSS over the east column and the next row crosses the lower
+# banks with VDD beside it (run revb_exp3: VDD 1.31%, VSS 1.15%, against VSS 2.08% with centred rows).
+REVB_BUMP_OPTIONS := --layer M9 --pitch 32.4 --stagger 10.8 --pad 16 --origin-y 122.904

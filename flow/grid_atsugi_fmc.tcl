@@ -50,6 +50,14 @@ add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.08
+# Revision B's upper FIFO banks stand near its north edge, where the bump rows leave one of the
+# nets far away. M7 straps over each memory there give both nets several paths to the M8 mesh
+# in place of the single strap of the core pitch.
+if {$::env(MEMORY_M7_PITCH) ne ""} {
+    add_pdn_stripe -grid memories -layer M7 -width $::env(M7_STRAP_WIDTH) -pitch $::env(MEMORY_M7_PITCH) \
+        -offset $::env(MEMORY_M7_OFFSET)
+    add_pdn_connect -grid memories -layers {M7 M8}
+}
 
 pdngen
 

@@ -20,6 +20,7 @@ REVB_ENV := RESULTS=$(CURDIR)/$(REVB_DIR) SLICE_VIEWS=$(CURDIR)/$(SLICE_DIR) REV
 # hold margin.
 REVB_REPAIR_ENV := CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$(CURDIR)/$(REPAIR_SDC) \
 	HOLD_MARGIN=$(REVB_HOLD_MARGIN)
+revb_2_grid_ENV := MEMORY_M7_PITCH=$(REVB_MEMORY_M7_PITCH) MEMORY_M7_OFFSET=$(REVB_MEMORY_M7_OFFSET)
 revb_5_cts_ENV := CORNERS="$(REPAIR_CORNERS)" SDC=$(CURDIR)/$(REPAIR_SDC) HOLD_MARGIN=$(REVB_HOLD_MARGIN)
 revb_6_groute_ENV := $(REVB_REPAIR_ENV)
 revb_7_droute_ENV := $(REVB_REPAIR_ENV)
@@ -64,7 +65,7 @@ $(REVB_DIR)/1_floorplan.odb: $(REVB_DIR)/1_floorplan.hash
 		|| { grep -E "CHECK FAILED|Error" $(REVB_DIR)/1_floorplan.log; tail -5 $(REVB_DIR)/1_floorplan.log; exit 1; }; \
 	echo "1_floorplan $$(( $$(date +%s) - start )) s" >> $(REVB_DIR)/runtime.txt
 
-$(eval $(call revb_stage,2_grid,$(REVB_DIR)/1_floorplan.hash,$(REVB_DIR)/1_floorplan.odb,grid_atsugi_fmc.tcl,$(GRID_SETTINGS),$(STAGE_SCRIPTS)))
+$(eval $(call revb_stage,2_grid,$(REVB_DIR)/1_floorplan.hash,$(REVB_DIR)/1_floorplan.odb,grid_atsugi_fmc.tcl,$(GRID_SETTINGS) REVB_MEMORY_M7_PITCH REVB_MEMORY_M7_OFFSET,$(STAGE_SCRIPTS)))
 $(eval $(call revb_stage,4_place,$(REVB_DIR)/2_grid.hash,$(REVB_DIR)/2_grid.odb,revb_place.tcl,$(REVB_PLACE_SETTINGS),$(STAGE_SCRIPTS) checks.tcl report.tcl))
 
 $(eval $(call revb_stage,5_cts,$(REVB_DIR)/4_place.hash,$(REVB_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
