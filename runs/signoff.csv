@@ -18,19 +18,19 @@ atsugi_fmc,wire_length_um,279677
 atsugi_fmc_revb,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb,bench_cycles,9822
-atsugi_fmc_revb,cell_area_um2,3840.56
+atsugi_fmc_revb,cell_area_um2,3844.8
 atsugi_fmc_revb,core_area_um2,72229.1
 atsugi_fmc_revb,die_area_um2,73559.6
 atsugi_fmc_revb,excepted_endpoints,174
 atsugi_fmc_revb,exceptions,10
-atsugi_fmc_revb,hold_slack_ns,0.010171
+atsugi_fmc_revb,hold_slack_ns,0.01033
 atsugi_fmc_revb,max_delays_ns,0.9375
 atsugi_fmc_revb,period_ns,0.9375
-atsugi_fmc_revb,power_mw,172.358
-atsugi_fmc_revb,setup_slack_ns,0.007735
+atsugi_fmc_revb,power_mw,172.361
+atsugi_fmc_revb,setup_slack_ns,0.009737
 atsugi_fmc_revb,synth_cells,16368
 atsugi_fmc_revb,timed_endpoints,24306
-atsugi_fmc_revb,wire_length_um,279373
+atsugi_fmc_revb,wire_length_um,279427
 fmc_slice,bench_act_bytes_per_cycle,32
 fmc_slice,bench_axi_bytes_per_cycle,16
 fmc_slice,bench_cycles,9822
