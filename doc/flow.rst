@@ -544,11 +544,21 @@ Revision B is a script stage on revision A's final database (``mk/revision_b.mk`
 clock tree, marks every cell other than buffers and delay cells as fixed in function, cuts the
 die to 167.184 um, moves the north pins down by 18.576 um and lowers the cells above the new
 core into it. The grid, clock tree, routing and final stages of revision A then run unchanged,
-with a hold margin of 12 ps (at 10 ps sign-off missed hold by 0.9 ps at FF into the index
+except that the memory grid gets M7 straps of its own at 2.7 um (``REVB_MEMORY_M7_PITCH``), joined
+to the M8 mesh, and with a hold margin of 12 ps (at 10 ps sign-off missed hold by 0.9 ps at FF into the index
 memory). The scan chains are not stitched again. Four checks close the run: no shape of any
 kind above 167.184 um (``ceded_strip.rpt``), scan chains equal to revision A's, the bump map in
 ``signoff/atsugi_fmc_revb.toml`` equal to the one drawn on the routed M9 straps, and the parts
 of that file that repeat ``signoff/atsugi_fmc.toml`` equal to it.
+
+The upper FIFO banks stand 3 um below revision B's north edge. With revision A's memory grid
+and bump rows centred in the smaller outline, the bank of ``g_drain[3]`` dropped 2.08% on VSS
+(r4), because the nearest VSS bump stood 34 um away and each bank reached the M8 mesh through a
+single M7 strap of each net. The M7 straps over the memories give each bank three of each net,
+and the bump rows are placed from an origin (``scripts/bump_map --origin-y``) so that the top
+row crosses the upper banks with VSS over the east column. Sign-off's ``ir`` check on the
+rebuilt layout read 1.59% on VSS with the straps alone, and 1.31% (VDD) and 1.15% (VSS) with
+both (runs revb_exp1 and revb_exp3, ``--only ir``).
 
 Open items
 ----------

@@ -168,3 +168,63 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 4,096.8
      - ``r4_release.rst``
+   * - revb_exp1
+     - ``atsugi_fmc_revb``
+     - ir on a layout with M7 straps over the memories
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - see record
+     - ``r5_release.rst``
+   * - revb_exp2
+     - ``atsugi_fmc_revb``
+     - ir on r4's layout, bump rows from an origin
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - see record
+     - ``r5_release.rst``
+   * - revb_exp3
+     - ``atsugi_fmc_revb``
+     - ir with both changes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - see record
+     - ``r5_release.rst``
+   * - r5
+     - ``fmc_slice``
+     - ``make signoff``, whole sign-off
+     - +33.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,096.8
+     - ``r5_release.rst``
+   * - r5
+     - ``atsugi_fmc``
+     - ``make signoff``, whole sign-off
+     - +43.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,817.7
+     - ``r5_release.rst``
+   * - r5
+     - ``atsugi_fmc_revb``
+     - ``make signoff``, whole sign-off
+     - +9.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,844.8
+     - ``r5_release.rst``

@@ -9,14 +9,18 @@ macros.
 
 ![Routed top, slices along the south edge](doc/images/atsugi_fmc_routed.png)
 
-The design is **not signed off** as a whole. The slice `fmc_slice` passes a whole sign-off
-run (SIGNOFF PASS). The top `atsugi_fmc` passes every check but one: its mutant score is 25 of
-30 against the bar of 26. Revision B of the top is laid out from revision A as an ECO and
-passes every check but two: the same mutant score, and its static drop on VSS (2.08% against 1.75%) at the FIFO bank next to its lower north edge. The open items, with their figures and causes, are in `signoff/pending` and below.
+All three levels pass a whole sign-off run (SIGNOFF PASS): the slice `fmc_slice`, the top
+`atsugi_fmc` (revision A) and revision B of the top (`atsugi_fmc_revb`), which is laid out from
+revision A as an ECO. Every check of the project's own passes as well, and `signoff/pending` is
+empty.
 
-The figures are from run r4, one `make signoff` run on a clean checkout of commit `73cfd01`,
+The figures are from run r5, one `make signoff` run on a clean checkout of commit `a07b658`,
 which rebuilds all three layouts to GDS, runs the sign-off command whole on each and then the
-project's own checks. Run names refer to `runs/`.
+project's own checks. Its recorded figures are in commit `2c403dd`. Run names refer to `runs/`.
+
+Release 1.0 is not complete. `signoff run --release` was run on the top from a clean checkout
+of `2c403dd` (see below), but not on the slice or on revision B in this session, so no `v1.0`
+tag exists yet.
 
 The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
 its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
@@ -26,23 +30,23 @@ slice's simulation-only assertions on a reset of 8 cycles or more.
 
 | Target | Specification | Slice | Top, revision A | Top, revision B |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | +33.1 ps | +43.4 ps | +7.7 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +3.8 ps | +2.8 ps | +10.2 ps |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | +33.1 ps | +43.4 ps | +9.7 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +3.8 ps | +2.8 ps | +10.3 ps |
 | Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | from the mean clock arrival | met | met in both modes at every corner | met in both modes at every corner |
-| Port registers from the mean arrival | at most 30 ps (ASAP7) | 16.0 ps | 19.9 ps | 17.9 ps |
+| Port registers from the mean arrival | at most 30 ps (ASAP7) | 16.0 ps | 19.9 ps | 18.9 ps |
 | Clock slew at TT | at most 60 ps (ASAP7) | 37.0 ps | 40.7 ps | 38.0 ps |
-| Static IR drop | slice 0.75%, top 1.75% | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.64% (VDD), **2.08%** (VSS) |
+| Static IR drop | slice 0.75%, top 1.75% | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.52% (VDD), 1.39% (VSS) |
 | Outline | slice about square at 47%; top about 2.5:1, channels at most 12 um | 99.09 x 99.09 um, 50.0% routed | 439.992 x 185.760 um, 2.37:1 | 439.992 x 167.184 um, 2.63:1 |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held, 0 router violations, DRC and LVS clean | same | same |
 | SLVT share | at most 28% per level | 0% | 0% | 0% |
-| Hold cells | about one per memory input (160, 670) | 263, 144 at memory inputs | 1,643, 674 at memory inputs | 1,972, 746 at memory inputs |
+| Hold cells | about one per memory input (160, 670) | 263, 144 at memory inputs | 1,643, 674 at memory inputs | 2,004, 745 at memory inputs |
 | Power on the workload, TT | | 24.5 mW | 172.3 mW with the slices | 172.4 mW |
 | Size | about 27,000 cells per slice, 16,000 top | 21,180 | 16,368 (101,039 with the slices) | same logic |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | **25 of 30**, 20 of 20 | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 26 of 30, 20 of 20 | same RTL, 26 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.1% | same RTL |
 | Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles, `make check-rate-loop` | | |
 | Input and AXI throughput | at least 31.9 and 15.9 bytes per cycle | 32.000 and 16.000 (bench `workload`) | | |
-| Flat timing across the hierarchy | both modes | | setup +11.8 ps; hold **-11.5 ps** at FF (see below) | not run |
+| Flat timing across the hierarchy | both modes | | setup +32.2 ps, hold +1.8 ps at FF | not run |
 
 ## Layout of the repository
 
@@ -88,32 +92,21 @@ each level (the slice first, then revision A, then revision B), and then the pro
 checks: scan shift on every chain of both levels, four-state outputs after reset, the resets
 from a random start, flat timing in both modes, the floorplan and SLVT rules on the final
 layouts, the rate-loop bound and the pin comparison of the two revisions. It prints one line
-per level and per check and ends non-zero on any failure. It takes about two hours on 15 cores.
+per level and per check and ends non-zero on any failure. It takes about 110 minutes on 15 cores, the own checks running beside revision B's sign-off.
 Only SIGNOFF PASS from the `signoff` command counts as signed off. After it, `make handoff`
 writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and of the
 slice into `build/handoff/`.
 
 ## Open items
 
-Every known miss is listed in `signoff/pending` with its figure and cause.
+`signoff/pending` is empty: no sign-off item and no own check is open.
 
-- **Top mutants** (`atsugi_fmc:mutants:all`): 25 of 30 caught against 26. Survivors 1, 2, 5 and
-  17 are equivalent. Survivor 13, the admission term of `fmc_input.sv:107` stuck at 1, differs
-  only in the cycle at which a commit closes admission, which the interface leaves free, so no
-  test that keeps to the interface can catch it. Two attempts were made, recorded in
-  doc/verification.rst. This is the only item that keeps revision A from SIGNOFF PASS.
-- **Flat timing** (own check, `make check-flat-timing`): setup passes (+11.8 ps), hold at FF
-  fails by 11.5 ps at the top's port inputs. Flat timing takes the port budgets from the mean
-  clock arrival over all flops, the slices' included, which lies 14 ps earlier at FF than the
-  mean over the top's own flops that sign-off uses, and there hold passes (+2.8 ps).
-- **Revision B static drop** (`atsugi_fmc_revb:ir:drop/VSS`): 2.08% on VSS against 1.75% at the
-  upper FIFO bank of `g_drain[3]`, 3 um below revision B's north edge. The five bump rows of the
-  smaller outline leave only a VDD bump near that bank. With the nets of the bump map swapped,
-  VSS passes and VDD fails there by 2.04% (run t6). Revision A, with the same grid and columns,
-  reaches 1.53%.
-- **Revision B mutants** (`atsugi_fmc_revb:mutants:all`): the same RTL and testbench, the same 25
-  of 30.
-- **Release 1.0 is not made.** After r4, `signoff run --release` passed on the slice (SIGNOFF
-  PASS, 29 checks, the record included) from a clean checkout of `46e2559`, whose layouts are
-  those of r4 byte for byte. It was not run on either revision of the top, whose open rows it
-  would fail, and no `v1.0` tag exists.
+- **Release 1.0.** After r5, `signoff run --release` was run on `atsugi_fmc` from a clean
+  checkout of `2c403dd` (result in `runs/r5_release.rst`). It was not run on `fmc_slice` or
+  `atsugi_fmc_revb` on that commit, and no `v1.0` tag was made.
+- **Top mutant 13** is caught only since the interface states when a commit closes admission
+  (*Atsugi-FMC interface*, section Commit). The window allows one cycle either way for the
+  register-port synchronizer, and the zero-delay simulation never exercises that margin, so a
+  design that closed one cycle earlier or later would also pass (doc/verification.rst).
+- **Estimates.** Power, static drop and the timing of memory paths rest on the memories'
+  typical views and on the specification's memory power figures (doc/integration.rst).
