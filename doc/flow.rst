@@ -416,7 +416,7 @@ slice's GDS. The memories have no layout and are allowed empty.
 Results
 -------
 
-Figures are from the whole sign-off runs of r4 (``make signoff``), on extracted parasitics, with
+Figures are from the whole sign-off runs of r5 (``make signoff``), on extracted parasitics, with
 setup at SS and hold at FF. The top times the slices through their routed views.
 
 .. list-table::
@@ -433,11 +433,11 @@ setup at SS and hold at FF. The top times the slices through their routed views.
    * - Placed cells, without fill and taps
      - 23,340
      - 25,448
-     - 26,164
+     - 26,206
    * - Cell area (um\ :sup:`2`)
      - 4,096.8
      - 3,817.7
-     - see the record of r4
+     - 3,844.8
    * - Utilization
      - 50.0%
      - 56.7%
@@ -445,15 +445,15 @@ setup at SS and hold at FF. The top times the slices through their routed views.
    * - Setup slack, ``func``
      - +33.1 ps
      - +43.4 ps
-     - +7.7 ps
+     - +9.7 ps
    * - Hold slack, both modes
      - +3.8 ps
      - +2.8 ps
-     - +10.2 ps
+     - +10.3 ps
    * - Mean clock latency at SS
      - 222 ps
      - 449 ps (``reg_clk`` 497 ps)
-     - 451 ps (``reg_clk`` 501 ps)
+     - 452 ps (``reg_clk`` 506 ps)
    * - Clock slew at TT (limit 60 ps)
      - 37.0 ps
      - 40.7 ps
@@ -461,7 +461,7 @@ setup at SS and hold at FF. The top times the slices through their routed views.
    * - Hold cells (at memory inputs)
      - 263 (144)
      - 1,643 (674)
-     - 1,972 (746)
+     - 2,004 (745)
    * - Overflow, router violations, DRC markers
      - 0, 0, 0
      - 0, 0, 0
@@ -469,7 +469,7 @@ setup at SS and hold at FF. The top times the slices through their routed views.
    * - Static drop (limit)
      - 0.41% (0.75%)
      - 1.53% (1.75%)
-     - 2.08% on VSS (1.75%)
+     - 1.52% (1.75%)
    * - Power at TT on the workload
      - 24.5 mW
      - 172.3 mW, the slices included
