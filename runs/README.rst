@@ -228,3 +228,13 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 3,844.8
      - ``r5_release.rst``
+   * - r5 release
+     - ``atsugi_fmc``
+     - ``signoff run --release`` on r5's layout
+     - +43.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,817.7
+     - ``r5_release.rst``

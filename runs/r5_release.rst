@@ -150,8 +150,23 @@ In r5 the worst points moved from the FIFO banks to the slices, as in revision A
 each memory's Liberty power to the specification's figure, so the macro currents, and the drop
 at the banks, are estimates.
 
-Not run
--------
+Release runs
+------------
 
-``signoff run --release`` was run after r5 on the top (see the run table). It was not run on the
-slice or on revision B in this session, so release 1.0 is not complete and no tag was made.
+``signoff run --release`` was run on a clean checkout of ``2c403dd``, which holds r5's recorded
+figures, with r5's layouts and sign-off folders::
+
+   signoff run signoff/atsugi_fmc.toml --release -j 8 --out build/signoff/atsugi_fmc_release
+
+It passed every check and compared all 18 recorded figures (excerpt)::
+
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed, 1309 s
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS atsugi_fmc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release run of the slice followed (see the run table). Revision B's release run was not
+made in this session, so release 1.0 is not complete and no ``v1.0`` tag exists.
+
+``make handoff`` on r5's build wrote all 33 views of both revisions and the slice.
