@@ -18,9 +18,9 @@ The figures are from run r5, one `make signoff` run on a clean checkout of commi
 which rebuilds all three layouts to GDS, runs the sign-off command whole on each and then the
 project's own checks. Its recorded figures are in commit `2c403dd`. Run names refer to `runs/`.
 
-Release 1.0 is not complete. `signoff run --release` was run on the top from a clean checkout
-of `2c403dd` (see below), but not on the slice or on revision B in this session, so no `v1.0`
-tag exists yet.
+Release 1.0 is not complete. `signoff run --release` passed on the top (SIGNOFF PASS, 30
+checks, all 18 recorded figures compared) from a clean checkout of `2c403dd`. The release runs
+of the slice and of revision B on that commit are still to be made, so no `v1.0` tag exists yet.
 
 The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
 its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
@@ -101,9 +101,9 @@ slice into `build/handoff/`.
 
 `signoff/pending` is empty: no sign-off item and no own check is open.
 
-- **Release 1.0.** After r5, `signoff run --release` was run on `atsugi_fmc` from a clean
-  checkout of `2c403dd` (result in `runs/r5_release.rst`). It was not run on `fmc_slice` or
-  `atsugi_fmc_revb` on that commit, and no `v1.0` tag was made.
+- **Release 1.0.** After r5, `signoff run --release` passed on `atsugi_fmc` from a clean
+  checkout of `2c403dd` (`runs/r5_release.rst`). The runs on `fmc_slice` and `atsugi_fmc_revb`
+  on that commit are not complete, and no `v1.0` tag was made.
 - **Top mutant 13** is caught only since the interface states when a commit closes admission
   (*Atsugi-FMC interface*, section Commit). The window allows one cycle either way for the
   register-port synchronizer, and the zero-delay simulation never exercises that margin, so a
