@@ -166,7 +166,8 @@ It passed every check and compared all 18 recorded figures (excerpt)::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS atsugi_fmc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release run of the slice followed (see the run table). Revision B's release run was not
-made in this session, so release 1.0 is not complete and no ``v1.0`` tag exists.
+The release run of the slice was started after it and had passed lock, design and bench
+without a miss, but had not finished when this record was written. Revision B's release run was
+not made. Release 1.0 is therefore not complete, and no ``v1.0`` tag exists.
 
 ``make handoff`` on r5's build wrote all 33 views of both revisions and the slice.
