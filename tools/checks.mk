@@ -10,7 +10,7 @@ final_netlist = build/signoff/$1_full/layout/final.v
 final_parasitics = build/signoff/$1_full/parasitics
 placed_netlist = $(CHECKS_DIR)/$1/placed.v
 
-.PHONY: check-scan-shift check-scan-shift-placed check-four-state check-flat-timing check-flat-timing-placed \
+.PHONY: check-scan-shift check-scan-shift-placed check-four-state check-flat-timing check-flat-timing-revb check-flat-timing-placed \
 	check-rate-loop check-reset-start check-outline checks-own placed-netlists
 
 # The placed databases are read as they stand, so that no check starts a layout stage.
@@ -53,6 +53,13 @@ check-flat-timing:
 	scripts/check_flat_timing --top-netlist $(call final_netlist,atsugi_fmc) --slice-netlist $(call final_netlist,fmc_slice) \
 		--parasitics $(call final_parasitics,atsugi_fmc) $(call final_parasitics,fmc_slice) \
 		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final --timer '$(CHECK_TIMER)'
+
+# Revision B links the same slices to its own top netlist and parasitics, so it runs after that
+# revision's sign-off has extracted them.
+check-flat-timing-revb:
+	scripts/check_flat_timing --top-netlist $(call final_netlist,atsugi_fmc_revb) --slice-netlist $(call final_netlist,fmc_slice) \
+		--parasitics $(call final_parasitics,atsugi_fmc_revb) $(call final_parasitics,fmc_slice) \
+		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final_revb --timer '$(CHECK_TIMER)'
 
 check-flat-timing-placed: placed-netlists
 	scripts/check_flat_timing --top-netlist $(call placed_netlist,atsugi_fmc) --slice-netlist $(call placed_netlist,fmc_slice) \
