@@ -233,14 +233,16 @@ ci-signoff:
 # Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
 # reads the slice's, and revision B last, because it is laid out from revision A. The project's
 # own checks and the pin comparison of the two revisions read the slice's and revision A's
-# sign-off folders, so they run beside revision B's sign-off, and compare-pins waits for its
-# layout only. Each step prints one line, and the target fails when any of them does.
+# sign-off folders and revision B's layout, so they run beside revision B's sign-off. Flat timing
+# of revision B reads the parasitics of that sign-off, so it runs last. Each step prints one
+# line, and the target fails when any of them does.
 SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
 SIGNOFF_JOBS := 8
 # The run renews runs/signoff.csv, whose figures the record check compares.
 SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
 	check-slvt-final check-rate-loop compare-pins
+SIGNOFF_LATE_CHECKS := check-flat-timing-revb
 
 signoff_level = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
 	> build/signoff/$1_full.log 2>&1; \
@@ -266,18 +268,28 @@ signoff:
 	done > $(CHECKS_DIR)/signoff_checks.txt ) & checks=$$!; \
 	$(call signoff_level,atsugi_fmc_revb) || status=1; \
 	wait $$checks || status=1; \
+	for check in $(SIGNOFF_LATE_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+			echo "$$check: pass"; \
+		else \
+			echo "$$check: FAIL ($(CHECKS_DIR)/$$check.log)"; \
+		fi; \
+	done >> $(CHECKS_DIR)/signoff_checks.txt; \
 	cat $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
-	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS)) || status=1; \
+	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS) $(SIGNOFF_LATE_CHECKS)) || status=1; \
 	exit $$status
 
-# Floorplan and threshold-voltage rules on the final layouts.
+# Floorplan and threshold-voltage rules on the final layouts. Revision A's outline is judged with
+# revision B's, and revision B's own floorplan without the room that revision A keeps for it.
 check-floorplan-final:
 	scripts/check_floorplan slice build/pnr/fmc_slice/8_final.def
-	scripts/check_floorplan top build/pnr/atsugi_fmc/8_final.def
+	scripts/check_floorplan top build/pnr/atsugi_fmc/8_final.def --revision-b build/pnr/atsugi_fmc_revb/8_final.def
+	scripts/check_floorplan top build/pnr/atsugi_fmc_revb/8_final.def --is-revision-b
 
 check-slvt-final:
 	scripts/check_slvt build/pnr/fmc_slice/8_final.def
 	scripts/check_slvt build/pnr/atsugi_fmc/8_final.def
+	scripts/check_slvt build/pnr/atsugi_fmc_revb/8_final.def
 
 clean:
 	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)

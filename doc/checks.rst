@@ -53,6 +53,11 @@ Checks
        mean arrival at the top's own registers and not from one that includes the slices'.
      - Setup slack at SS and hold slack at FF are not negative in either mode, and at most 1% of
        the nets have unannotated drivers.
+   * - ``check-flat-timing-revb``
+     - As ``check-flat-timing``, with revision B's top netlist and parasitics in place of
+       revision A's. It reads revision B's sign-off output, so ``make signoff`` runs it after
+       that sign-off.
+     - As ``check-flat-timing``.
    * - ``check-rate-loop``
      - ``rtl/fmc_slice.sv``, the RTL and the testbench's ``+test=workload`` run
      - The slice asserts ``rate_loop_bound`` with a row end to step update lag of at most 6
@@ -62,6 +67,13 @@ Checks
      - The top's DEF and ``flow/atsugi_fmc.mk``
      - Both aspects lie within 6% of 2.5:1. Revision B's outline is revision A's less
        ``NORTH_RESERVE`` of the height, or comes from its own DEF (``--revision-b``).
+
+``make signoff`` also runs the floorplan rules (``scripts/check_floorplan``) and the SLVT share
+(``scripts/check_slvt``) on the final DEF of each level. Revision A is judged with revision B's
+outline read from its DEF. Revision B is judged with ``--is-revision-b``: the rules that keep room
+in revision A for the ceded strip (``aspect_revision_b`` and ``macros_lower``) are printed as not
+judged, and every other rule of the top applies. That no shape lies in the strip is checked by
+revision B's own stage (``flow/revb_ceded_strip.tcl``).
 
 Reset from a random start
 -------------------------
@@ -193,3 +205,9 @@ Seen to fail
    * - Outline
      - Top 455 um wide, or a revision B DEF 150 um high
      - Exit 1 on ``aspect_revision_b`` (``scripts/test_checks``)
+   * - Floorplan of revision B
+     - A revision B DEF with a 14 um channel, given ``--is-revision-b``
+     - Exit 1 on ``channels`` (``scripts/test_checks``)
+   * - Floorplan of revision B
+     - ``--is-revision-b`` together with ``--revision-b``
+     - Exit 2 (``scripts/test_checks``)
