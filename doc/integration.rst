@@ -304,9 +304,11 @@ Status
 ------
 
 All three levels are signed off: the slice, revision A and revision B each pass a whole sign-off
-run (r5, ``make signoff`` on a clean checkout of ``a07b658``), and the project's own checks pass,
-flat timing across the hierarchy included (setup +32.2 ps at SS, hold +1.8 ps at FF, in both
-modes). Revision B keeps revision A's ports, logic and pin order (``frozen``), with 1,879 buffers
-and delay cells added and 1,121 removed. Each level's drop stays within its share of the 2.5%
-(slice 0.41%, top 1.53% in revision A and 1.52% in revision B). The release runs of the
-sign-off command on the slice and on revision B are still to be made.
+run (r5, ``make signoff`` on a clean checkout of ``a07b658``, and r6 on ``bb6c246``, whose recorded
+figures equal r5's), and the project's own checks pass, flat timing across the hierarchy
+included: revision A setup +32.2 ps at SS and hold +1.8 ps at FF, revision B setup +9.0 ps and
+hold +3.8 ps, in both modes (r6). Revision B keeps revision A's ports, logic and pin order
+(``frozen``), with 1,879 buffers and delay cells added and 1,121 removed. Each level's drop stays
+within its share of the 2.5% (slice 0.41%, top 1.53% in revision A and 1.52% in revision B).
+Release 1.0 is ``bb6c246`` (tag ``v1.0``): after r6, ``signoff run --release`` passed on every
+level on that checkout.

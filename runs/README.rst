@@ -238,3 +238,33 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 3,817.7
      - ``r5_release.rst``
+   * - r6
+     - ``fmc_slice``
+     - ``make signoff`` and ``--release`` on ``bb6c246`` (v1.0)
+     - +33.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,096.8
+     - ``r6_release.rst``
+   * - r6
+     - ``atsugi_fmc``
+     - ``make signoff`` and ``--release`` on ``bb6c246`` (v1.0)
+     - +43.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,817.7
+     - ``r6_release.rst``
+   * - r6
+     - ``atsugi_fmc_revb``
+     - ``make signoff`` and ``--release`` on ``bb6c246`` (v1.0)
+     - +9.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,844.8
+     - ``r6_release.rst``

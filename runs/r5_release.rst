@@ -169,5 +169,6 @@ It passed every check and compared all 18 recorded figures (excerpt)::
 The release run of the slice was started after it and had passed lock, design and bench
 without a miss, but had not finished when this record was written. Revision B's release run was
 not made. Release 1.0 is therefore not complete, and no ``v1.0`` tag exists.
+All three release runs were made after r6, on ``bb6c246`` (``r6_release.rst``).
 
 ``make handoff`` on r5's build wrote all 33 views of both revisions and the slice.

@@ -14,13 +14,14 @@ All three levels pass a whole sign-off run (SIGNOFF PASS): the slice `fmc_slice`
 revision A as an ECO. Every check of the project's own passes as well, and `signoff/pending` is
 empty.
 
-The figures are from run r5, one `make signoff` run on a clean checkout of commit `a07b658`,
+The figures are from run r6, one `make signoff` run on a clean checkout of commit `bb6c246`,
 which rebuilds all three layouts to GDS, runs the sign-off command whole on each and then the
-project's own checks. Its recorded figures are in commit `2c403dd`. Run names refer to `runs/`.
+project's own checks. Its recorded figures equal those of r5 (`a07b658`, recorded in
+`2c403dd`), since no input of the layouts changed. Run names refer to `runs/`.
 
-Release 1.0 is not complete. `signoff run --release` passed on the top (SIGNOFF PASS, 30
-checks, all 18 recorded figures compared) from a clean checkout of `2c403dd`. The release runs
-of the slice and of revision B on that commit are still to be made, so no `v1.0` tag exists yet.
+Release 1.0 is commit `bb6c246`, tagged `v1.0`. After r6, `signoff run --release` passed on
+that checkout on every level: `fmc_slice` (29 passed, 17 of 17 recorded figures compared),
+`atsugi_fmc` (30 passed, 18 of 18) and `atsugi_fmc_revb` (31 passed, 18 of 18) (`runs/r6_release.rst`).
 
 The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
 its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
@@ -46,7 +47,7 @@ slice's simulation-only assertions on a reset of 8 cycles or more.
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.1% | same RTL |
 | Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles, `make check-rate-loop` | | |
 | Input and AXI throughput | at least 31.9 and 15.9 bytes per cycle | 32.000 and 16.000 (bench `workload`) | | |
-| Flat timing across the hierarchy | both modes | | setup +32.2 ps, hold +1.8 ps at FF | not run |
+| Flat timing across the hierarchy | both modes | | setup +32.2 ps, hold +1.8 ps at FF | setup +9.0 ps, hold +3.8 ps at FF |
 
 ## Layout of the repository
 
@@ -90,9 +91,11 @@ The sign-off run is
 It rebuilds the slice, revision A and revision B to GDS, runs the `signoff` command whole on
 each level (the slice first, then revision A, then revision B), and then the project's own
 checks: scan shift on every chain of both levels, four-state outputs after reset, the resets
-from a random start, flat timing in both modes, the floorplan and SLVT rules on the final
-layouts, the rate-loop bound and the pin comparison of the two revisions. It prints one line
-per level and per check and ends non-zero on any failure. It takes about 110 minutes on 15 cores, the own checks running beside revision B's sign-off.
+from a random start, flat timing of revision A in both modes, the floorplan and SLVT rules on the final
+layouts of both revisions, the rate-loop bound and the pin comparison of the two revisions,
+and after revision B's sign-off, flat timing across revision B's hierarchy. It prints one line
+per level and per check and ends non-zero on any failure. It took 68 minutes on 15 cores in r6
+(107 in r5 on another host), the own checks running beside revision B's sign-off.
 Only SIGNOFF PASS from the `signoff` command counts as signed off. After it, `make handoff`
 writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and of the
 slice into `build/handoff/`.
@@ -101,9 +104,6 @@ slice into `build/handoff/`.
 
 `signoff/pending` is empty: no sign-off item and no own check is open.
 
-- **Release 1.0.** After r5, `signoff run --release` passed on `atsugi_fmc` from a clean
-  checkout of `2c403dd` (`runs/r5_release.rst`). The runs on `fmc_slice` and `atsugi_fmc_revb`
-  on that commit are not complete, and no `v1.0` tag was made.
 - **Top mutant 13** is caught only since the interface states when a commit closes admission
   (*Atsugi-FMC interface*, section Commit). The window allows one cycle either way for the
   register-port synchronizer, and the zero-delay simulation never exercises that margin, so a
