@@ -29,6 +29,11 @@ export SCAN_EXCLUDE := *_sync.first*
 export SCAN_CLOCKS := clk reg_clk
 SCAN_OUTPUTS := scan_out
 
+# SPARE CELLS
+export SPARE_CLOCK := clk
+export SPARE_MIX := INVx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 \
+	AO22x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+
 # PLACEMENT
 export PLACE_DENSITY := 0.62
 export PORT_BUFFERS := 1

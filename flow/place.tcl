@@ -1,8 +1,13 @@
 source $::env(FLOW_DIR)/read_stage.tcl
 source $::env(FLOW_DIR)/scan_chains.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+# They go in ahead of the chains, so that their flops are stitched and buffered like the rest.
+insert_spares
 
 # SCAN CHAINS
 # The chains are stitched in placed order, so that each link runs to a neighbour.

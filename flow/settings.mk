@@ -26,6 +26,16 @@ export SLEW_MARGIN := 20
 # SCAN
 export LOCKUP_LATCH := DLLx1_ASAP7_75t_R
 
+# SPARE CELLS
+# Every standard cell must lie within 40 um of a group. The grid leaves 12 um of that for nodes
+# moved off a macro (up to 8.3 um beside the top's east columns), the legalizer and the spread
+# of a group.
+export SPARE_RADIUS := 28
+# Spares must make up 1% of the final standard cells. The clock tree and hold repair add up to
+# 10% to the cells placed when they go in.
+export SPARE_SHARE := 0.011
+export SPARE_TIE := TIELOx1_ASAP7_75t_R
+
 # CLOCK TREE AND REPAIR
 # From the clock tree on, setup is repaired at the slow corner and hold at the fast one.
 REPAIR_CORNERS := slow fast
