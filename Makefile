@@ -219,8 +219,8 @@ ci:
 ci-checks:
 	python3 -m pytest -q model
 	scripts/test_checks
-	scripts/check_floorplan slice build/pnr/fmc_slice/4_place.def
-	scripts/check_floorplan top build/pnr/atsugi_fmc/4_place.def
+	scripts/check_floorplan slice build/pnr/fmc_slice/4_place.def --spares build/pnr/fmc_slice/spares.txt
+	scripts/check_floorplan top build/pnr/atsugi_fmc/4_place.def --spares build/pnr/atsugi_fmc/spares.txt
 	scripts/check_slvt build/pnr/fmc_slice/4_place.def
 	scripts/check_slvt build/pnr/atsugi_fmc/4_place.def
 
@@ -282,10 +282,12 @@ signoff:
 
 # Floorplan and threshold-voltage rules on the final layouts. Revision A's outline is judged with
 # revision B's, and revision B's own floorplan without the room that revision A keeps for it.
+# Revision B keeps the spares of revision A's plan.
 check-floorplan-final:
-	scripts/check_floorplan slice build/pnr/fmc_slice/8_final.def
-	scripts/check_floorplan top build/pnr/atsugi_fmc/8_final.def --revision-b build/pnr/atsugi_fmc_revb/8_final.def
-	scripts/check_floorplan top build/pnr/atsugi_fmc_revb/8_final.def --is-revision-b
+	scripts/check_floorplan slice build/pnr/fmc_slice/8_final.def --spares build/pnr/fmc_slice/spares.txt
+	scripts/check_floorplan top build/pnr/atsugi_fmc/8_final.def --revision-b build/pnr/atsugi_fmc_revb/8_final.def \
+		--spares build/pnr/atsugi_fmc/spares.txt
+	scripts/check_floorplan top build/pnr/atsugi_fmc_revb/8_final.def --is-revision-b --spares build/pnr/atsugi_fmc/spares.txt
 
 check-slvt-final:
 	scripts/check_slvt build/pnr/fmc_slice/8_final.def
