@@ -7,11 +7,13 @@
 # here starts a layout stage: a missing input stops the target.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 HANDOFF_RUN_fmc_slice ?= build/signoff/fmc_slice_full
 HANDOFF_RUN_atsugi_fmc ?= build/signoff/atsugi_fmc_full
 HANDOFF_RUN_atsugi_fmc_revb ?= build/signoff/atsugi_fmc_revb_full
 
 handoff:
+	rm -f $(HANDOFF_DIR)/SHA256SUMS
 	$(MAKE) LEVEL=atsugi_fmc handoff-views
 	cd $(HANDOFF_DIR) && find . \( -path ./work -o -name SHA256SUMS \) -prune -o -type f -print | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF_DIR): $$(grep -c . $(HANDOFF_DIR)/SHA256SUMS) files"
@@ -21,25 +23,49 @@ handoff-views: handoff-fmc_slice handoff-atsugi_fmc handoff-atsugi_fmc_revb
 
 handoff_require = for file in $1; do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
-# $(call handoff_common,NAME,CELL,LAYOUT FOLDER,SIGN-OFF RUN)
+# $(call handoff_common,NAME,CELL,LAYOUT FOLDER,SIGN-OFF RUN,MACROS)
 define handoff_common
 	cp $3/final.gds $(HANDOFF_DIR)/$1/$2.gds
 	cp $4/layout/final.v $(HANDOFF_DIR)/$1/$2.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $4/parasitics/$(call handoff_spef,$(corner)).spef $(HANDOFF_DIR)/$1/$2_$(corner).spef;)
-	cp $(foreach mode,func shift,constraints/$2_$(mode).sdc) $(HANDOFF_DIR)/$1/
+	$(call handoff_constraints,$1,$2,$3,$4,$5)
 endef
 # The sign-off run names its corners SS, TT and FF.
 handoff_spef = $(if $(filter slow,$1),SS,$(if $(filter typical,$1),TT,FF))
 
+# CONSTRAINTS
+# The flow's constraints take the reference register of each clock from the sign-off port
+# helper, which chip integration does not have. The delivered SDC of each mode is written in a
+# session of the routed database with the run's parasitics at SS, TT and FF, in which the helper
+# names that register, and every port delay then counts from its clock pin.
+HANDOFF_PORT_HELPER := /opt/signoff/sdc.tcl
+
+# $(call handoff_constraints,NAME,CELL,LAYOUT FOLDER,SIGN-OFF RUN,MACROS)
+define handoff_constraints
+	mkdir -p $(HANDOFF_DIR)/work/$1 && ln -sfn $(CURDIR)/$3/8_final.odb $(HANDOFF_DIR)/work/$1/8_final.odb
+	for mode in $(HANDOFF_MODES); do \
+		STAGE=handoff_sdc MODE=$$mode DESIGN=$2 CORNERS="$(HANDOFF_CORNERS)" MACRO_CELLS="$5" \
+			SDC=$(CURDIR)/constraints/$2_$$mode.sdc PORT_HELPER=$(HANDOFF_PORT_HELPER) \
+			PARASITICS=$(CURDIR)/$4/parasitics RESULTS=$(CURDIR)/$(HANDOFF_DIR)/work/$1 SLICE_VIEWS=$(CURDIR)/$(SLICE_DIR) \
+			HANDOFF_SDC=$(CURDIR)/$(HANDOFF_DIR)/$1/$2_$$mode.sdc ARRIVAL_REPORT=$(CURDIR)/$(HANDOFF_DIR)/work/$1/arrival_$$mode.rpt \
+			$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/work/$1/sdc_$$mode.log) \
+			|| { tail -5 $(HANDOFF_DIR)/work/$1/sdc_$$mode.log; exit 1; }; \
+	done
+	{ printf '%-6s %-8s %-8s %9s %9s %7s  %s\n' mode clock corner mean_ps pin_ps gap_ps reference_pin; \
+		cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/work/$1/arrival_$(mode).rpt); } > $(HANDOFF_DIR)/$1/$2_clock_arrival.rpt
+endef
+
 # SLICE
+SLICE_MACRO_CELLS := $(shell sed -n 's/^export MACRO_CELLS := //p' flow/fmc_slice.mk)
+
 # The slice's abstract is the one that the top was built and signed off with.
 handoff-fmc_slice:
-	@$(call handoff_require,$(SLICE_DIR)/final.gds $(SLICE_DIR)/fmc_slice.lef \
+	@$(call handoff_require,$(SLICE_DIR)/final.gds $(SLICE_DIR)/8_final.odb $(SLICE_DIR)/fmc_slice.lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/fmc_slice_$(corner).lib $(HANDOFF_RUN_fmc_slice)/parasitics/$(call handoff_spef,$(corner)).spef) \
 		$(HANDOFF_RUN_fmc_slice)/layout/final.v)
-	rm -rf $(HANDOFF_DIR)/fmc_slice && mkdir -p $(HANDOFF_DIR)/fmc_slice
+	rm -rf $(HANDOFF_DIR)/fmc_slice $(HANDOFF_DIR)/work/fmc_slice && mkdir -p $(HANDOFF_DIR)/fmc_slice
 	cp $(SLICE_DIR)/fmc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/fmc_slice_$(corner).lib) $(HANDOFF_DIR)/fmc_slice/
-	$(call handoff_common,fmc_slice,fmc_slice,$(SLICE_DIR),$(HANDOFF_RUN_fmc_slice))
+	$(call handoff_common,fmc_slice,fmc_slice,$(SLICE_DIR),$(HANDOFF_RUN_fmc_slice),$(SLICE_MACRO_CELLS))
 
 # TOP
 # The views of each revision are written as the slice's are: from its routed database and
@@ -61,7 +87,7 @@ handoff-$1:
 	done
 	cp $(HANDOFF_DIR)/work/$1/atsugi_fmc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/$1/atsugi_fmc_$(corner).lib) \
 		$(HANDOFF_DIR)/$1/
-	$$(call handoff_common,$1,atsugi_fmc,$2,$3)
+	$$(call handoff_common,$1,atsugi_fmc,$2,$3,$(MACRO_CELLS))
 endef
 
 $(eval $(call handoff_top,atsugi_fmc,$(REVA_DIR),$(HANDOFF_RUN_atsugi_fmc)))
