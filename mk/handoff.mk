@@ -1,4 +1,5 @@
-.PHONY: handoff handoff-views handoff-fmc_slice handoff-atsugi_fmc handoff-atsugi_fmc_revb
+.PHONY: handoff handoff-views handoff-fmc_slice handoff-atsugi_fmc handoff-atsugi_fmc_revb handoff-check \
+	handoff-check-fmc_slice handoff-check-atsugi_fmc handoff-check-atsugi_fmc_revb handoff-check-bad-inputs
 
 # HAND-OFF
 # Both revisions of the top and the slice that they instantiate get their views in
@@ -15,6 +16,7 @@ HANDOFF_RUN_atsugi_fmc_revb ?= build/signoff/atsugi_fmc_revb_full
 handoff:
 	rm -f $(HANDOFF_DIR)/SHA256SUMS
 	$(MAKE) LEVEL=atsugi_fmc handoff-views
+	$(MAKE) LEVEL=atsugi_fmc handoff-check
 	cd $(HANDOFF_DIR) && find . \( -path ./work -o -name SHA256SUMS \) -prune -o -type f -print | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF_DIR): $$(grep -c . $(HANDOFF_DIR)/SHA256SUMS) files"
 
@@ -92,4 +94,58 @@ endef
 
 $(eval $(call handoff_top,atsugi_fmc,$(REVA_DIR),$(HANDOFF_RUN_atsugi_fmc)))
 $(eval $(call handoff_top,atsugi_fmc_revb,$(REVB_DIR),$(HANDOFF_RUN_atsugi_fmc_revb)))
+
+# READ-BACK
+# Each delivered SDC is read in a fresh session at every corner, which loads only the kit's
+# cells, the memories and the delivered views. An error, an unknown command, an object that a
+# constraint does not match, an endpoint left untimed or a line that is no plain SDC command
+# stops the target.
+HANDOFF_NAMES := fmc_slice atsugi_fmc atsugi_fmc_revb
+handoff-check-fmc_slice: HANDOFF_CELL := fmc_slice
+handoff-check-fmc_slice: HANDOFF_MACROS := $(SLICE_MACRO_CELLS)
+handoff-check-atsugi_fmc handoff-check-atsugi_fmc_revb: HANDOFF_CELL := atsugi_fmc
+handoff-check-atsugi_fmc handoff-check-atsugi_fmc_revb: HANDOFF_MACROS := $(MACRO_CELLS)
+
+# $(call handoff_read,VIEWS,CELL,MODE,CORNER,MACROS,LOG)
+handoff_read = STAGE=handoff_check VIEWS=$(CURDIR)/$1 DESIGN=$2 MODE=$3 CORNER=$4 \
+	MEMORIES="$(filter-out fmc_slice,$5)" BLOCKS="$(filter fmc_slice,$5)" $(call layout,flow/handoff_check.tcl,$6)
+
+handoff-check: $(addprefix handoff-check-,$(HANDOFF_NAMES))
+
+$(addprefix handoff-check-,$(HANDOFF_NAMES)): handoff-check-%:
+	@mkdir -p $(HANDOFF_DIR)/work/$*
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_DIR)/work/$*/check_$${mode}_$$corner.log; \
+		$(call handoff_read,$(HANDOFF_DIR)/$*,$(HANDOFF_CELL),$$mode,$$corner,$(HANDOFF_MACROS),$$log) \
+			|| { echo "$* $$mode $$corner: the read-back failed, see $$log"; tail -5 $$log; exit 1; }; \
+		echo "$* $$mode $$corner: $$(grep -h '^hand-off constraints read back' $$log)"; \
+	done; done
+
+# BAD INPUTS
+# The read-back must stop on a spoiled copy of the slice's delivered func SDC at SS: one with a
+# port that does not exist, one with an unknown command, and the flow's own file, which takes
+# its reference register from the sign-off helper. Each copy sits in a folder of its own with
+# links to the slice's delivered netlist and parasitics.
+HANDOFF_SPOILED := $(HANDOFF_DIR)/work/spoiled
+HANDOFF_SPOILED_PORT := set_input_delay -clock clk -max 560 [get_ports {pix_valid_late}]
+HANDOFF_SPOILED_COMMAND := set_input_latency -clock clk 560 [get_ports {pix_valid}]
+
+handoff-check-bad-inputs:
+	@$(call handoff_require,$(HANDOFF_DIR)/fmc_slice/fmc_slice_func.sdc $(HANDOFF_DIR)/fmc_slice/fmc_slice.v \
+		$(HANDOFF_DIR)/fmc_slice/fmc_slice_slow.spef)
+	@for case in port command helper; do \
+		folder=$(HANDOFF_SPOILED)/$$case; \
+		rm -rf $$folder && mkdir -p $$folder; \
+		ln -s $(CURDIR)/$(HANDOFF_DIR)/fmc_slice/fmc_slice.v $(CURDIR)/$(HANDOFF_DIR)/fmc_slice/fmc_slice_slow.spef $$folder/; \
+		case $$case in \
+			port) { cat $(HANDOFF_DIR)/fmc_slice/fmc_slice_func.sdc; echo '$(HANDOFF_SPOILED_PORT)'; }; expected=pix_valid_late ;; \
+			command) { cat $(HANDOFF_DIR)/fmc_slice/fmc_slice_func.sdc; echo '$(HANDOFF_SPOILED_COMMAND)'; }; expected=set_input_latency ;; \
+			helper) cat constraints/fmc_slice_func.sdc; expected="source is no SDC command" ;; \
+		esac > $$folder/fmc_slice_func.sdc; \
+		if $(call handoff_read,$$folder,fmc_slice,func,slow,$(SLICE_MACRO_CELLS),$$folder/check.log); then \
+			echo "$$case: FAIL, the read-back passed ($$folder/check.log)"; exit 1; \
+		fi; \
+		grep -q "$$expected" $$folder/check.log || { echo "$$case: FAIL, the read-back stopped elsewhere"; tail -5 $$folder/check.log; exit 1; }; \
+		echo "$$case: the read-back stops: $$(grep -m1 "$$expected" $$folder/check.log)"; \
+	done
 endif
