@@ -268,3 +268,14 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 3,844.8
      - ``r6_release.rst``
+   * - h1
+     - all three
+     - ``make handoff`` on the flow's layouts of ``55e484c``, no sign-off run (stand-ins for its
+       netlist and parasitics), SDC read back at SS, TT and FF
+     - see record
+     - see record
+     - see record
+     - not routed anew
+     - not checked
+     - not measured
+     - ``h1_handoff_sdc.rst``
