@@ -42,7 +42,8 @@ Running
        checks and the pin comparison, one line each
    * - ``make handoff``
      - GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions and of the
-       slice in ``build/handoff/``, after ``make signoff``
+       slice in ``build/handoff/``, after ``make signoff``, with every SDC read back at each
+       corner
    * - ``make ci``
      - The slice through placement and equivalence, the top through placement, the own
        checks in ``scripts/`` and the sign-off groups that need no layout

@@ -98,6 +98,83 @@ r5, apart from revision B's clock skew, which is r4's.
 
 Minimum input delays are 0 at every port, counted from the same arrival.
 
+Reference registers of the delivered SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC files in ``build/handoff/`` give every port delay as a number, counted from the clock
+at one named register clock pin (``set_input_delay -clock clk -reference_pin [get_pins {...}]``).
+That register is the one whose clock arrival lies nearest the mean arrival of its clock at the
+block's registers. It is chosen once for SS, TT and FF together, as the register with the
+smallest largest gap over the three corners, because one file serves every corner. Arrivals are
+taken midway between the early and the late arrival, and memories, clock gates and dividers
+are left out of the registers, as in the sign-off port budgets. The files also set every clock propagated, since
+the netlist holds the clock trees, and they read with the delivered netlist, SPEF, Liberty and
+the kit's and memories' Liberty alone. Both modes of a level name the same pins.
+
+The figures are those of run h1, a development run of ``make handoff`` on the layouts of this
+branch, with the layout flow's netlist and extraction standing in for the sign-off runs (one
+extraction for all three corners). They will be renewed after the release build, and each
+hand-off folder holds its own figures in ``CELL_clock_arrival.rpt``.
+
+.. list-table:: Clock arrival in ps, mean at the registers and at the reference pin (run h1)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS, mean and pin
+     - TT, mean and pin
+     - FF, mean and pin
+   * - ``fmc_slice``
+     - ``clk``
+     - 223.38, 223.46
+     - 155.49, 155.60
+     - 118.29, 118.20
+   * - Revision A
+     - ``clk``
+     - 437.87, 437.67
+     - 311.09, 311.16
+     - 239.70, 239.84
+   * - Revision A
+     - ``reg_clk``
+     - 496.62, 496.57
+     - 344.48, 344.51
+     - 258.82, 258.90
+   * - Revision B
+     - ``clk``
+     - 443.06, 443.05
+     - 309.91, 310.03
+     - 235.87, 235.91
+   * - Revision B
+     - ``reg_clk``
+     - 499.59, 499.46
+     - 345.66, 345.59
+     - 258.89, 258.82
+
+.. list-table:: Reference pins (run h1)
+   :header-rows: 1
+
+   * - Level
+     - ``clk``
+     - ``reg_clk``
+   * - ``fmc_slice``
+     - ``u_row_delay.magnitude_line[682]$_DFF_P_/CLK``
+     -
+   * - Revision A
+     - ``g_drain[2].u_drain.word_data[16]$_DFF_P_/CLK``
+     - ``u_reg_port.reg_rdata[15]$_SDFFE_PP0P_/CLK``
+   * - Revision B
+     - ``u_reg_core.g_weight[6].row[16]$_SDFF_PP0_/CLK``
+     - ``u_reg_port.hold_wdata[12]$_DFFE_PP_/CLK``
+
+The pin lies within 0.2 ps of the mean at every corner. Sign-off times each corner alone and
+takes the register nearest the mean at that corner, which can be another one. A port path then
+differs by more than the gap in arrival, because the clock reconvergence credit depends on the
+clock path that the reference register shares with the register at the port. In run h1 we read
+the flow's SDC with its helper at SS and at FF alone, on the same delivered views, and compared
+the worst slacks with those of the delivered SDC. They differed by up to 2.3 ps in ``func``
+(revision B, setup and hold at SS) and by 7.1 ps in ``shift`` (slice, setup at SS, where the
+credit was 8.7 ps against 16.6 ps, on a slack of 5.7 ns). TT was not compared.
+
 Power
 -----
 
@@ -299,6 +376,17 @@ Hand-off views
 at SS, TT and FF, the final netlist, SPEF at each corner and the SDC of both modes into
 ``build/handoff/``. Each Liberty view is written in a session with its corner alone loaded, from
 the SDC without the driving cell.
+
+The SDC of each mode is written from the level's constraints in a session of the routed
+database with the run's parasitics at all three corners, with the reference registers named
+(see Reference registers of the delivered SDC). ``make handoff`` then reads every SDC back at
+SS, TT and FF, each time in a fresh session with the delivered views, and stops on an error, an
+unknown command, an object that a constraint does not match, an endpoint without timing, or a
+line that is not one SDC command with literal values. The two resets of the top, which carry
+no input delay in ``func`` by design, are the only ports allowed to lack one.
+``make LEVEL=atsugi_fmc handoff-check-bad-inputs`` shows the read-back stopping on three spoiled
+copies of the slice's ``func`` SDC. SHA256SUMS is written only after every read-back has passed,
+and it lists the 33 views and the three clock arrival reports.
 
 Status
 ------

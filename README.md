@@ -98,7 +98,9 @@ per level and per check and ends non-zero on any failure. It took 68 minutes on 
 (107 in r5 on another host), the own checks running beside revision B's sign-off.
 Only SIGNOFF PASS from the `signoff` command counts as signed off. After it, `make handoff`
 writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and of the
-slice into `build/handoff/`.
+slice into `build/handoff/`. The SDC files stand alone, with each port delay counted from a named
+register clock pin, and `make handoff` reads each of them back at every corner in a fresh timing
+session with the delivered views (doc/integration.rst, section Hand-off views).
 
 ## Open items
 
