@@ -25,7 +25,7 @@ export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice
 .PHONY: FORCE synth place cts route gds abstract picture picture-routed equivalence-synth equivalence-place \
 	synth-slice place-slice route-slice gds-slice abstract-slice equivalence-slice synth-top place-top \
 	route-top gds-top images images-routed ci ci-checks ci-signoff signoff check-floorplan-final \
-	check-slvt-final clean
+	check-slvt-final cost clean
 
 # LEVELS
 synth-slice:

@@ -62,14 +62,14 @@ proc free_row_spans {} {
 }
 
 # The fewest nodes of a regular grid, and no fewer than the least count, that leave no point of
-# the area farther than the radius from a node. A node serves a cell of w by h around it out to
-# w/2 + h/2.
-proc spare_grid {width height radius least} {
+# the area farther than the radius from a node and put no node above the ceiling. A node serves
+# a cell of w by h around it out to w/2 + h/2.
+proc spare_grid {width height radius least ceiling} {
     set best {}
     for {set columns 1} {$columns <= 64} {incr columns} {
         for {set rows 1} {$rows <= 64} {incr rows} {
             set reach [expr {$width / (2.0 * $columns) + $height / (2.0 * $rows)}]
-            if {$reach > $radius || $columns * $rows < $least} {
+            if {$reach > $radius || $columns * $rows < $least || $height * ($rows - 0.5) / $rows > $ceiling} {
                 continue
             }
             set entry [list [expr {$columns * $rows}] $reach $columns $rows]
@@ -132,7 +132,11 @@ proc insert_spares {} {
         }
     }
     set least [expr {int(ceil($::env(SPARE_SHARE) * $cells / $spares))}]
-    lassign [spare_grid $width $height $::env(SPARE_RADIUS) $least] count reach columns rows
+
+    # Revision B cedes the north strip of the top, which holds only the north ports' buffers in
+    # revision A. Nodes stay below it, so that no spare flop draws a clock branch into the strip.
+    set ceiling [expr {(1.0 - $::env(SPARE_NORTH_RESERVE)) * [microns_of [[$block getDieArea] yMax]] - [microns_of $bottom]}]
+    lassign [spare_grid $width $height $::env(SPARE_RADIUS) $least $ceiling] count reach columns rows
 
     set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
     set scan_enable [[$block findBTerm scan_en] getNet]
