@@ -88,7 +88,7 @@ GRID_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO M5_STRAP_PITCH M7_STRAP_WIDTH 
 	MEMORY_M7_PITCH MEMORY_M7_OFFSET
 SCAN_SETTINGS := SCAN_EXCLUDE
 PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLEW_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS PORT_BUFFERS \
-	MACRO_HALO SPARE_MIX SPARE_TIE SPARE_RADIUS SPARE_SHARE SPARE_CLOCK
+	MACRO_HALO SPARE_MIX SPARE_TIE SPARE_RADIUS SPARE_SHARE SPARE_CLOCK SPARE_NORTH_RESERVE
 CTS_SETTINGS := REPAIR_CORNERS MACRO_CLOCK_PINS CLOCK_TAP_BUFFER CLOCK_DELAY_MATCH CLOCK_DELAY_BUFFER \
 	CLOCK_DELAY_TOLERANCE SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 ROUTE_SETTINGS := REPAIR_CORNERS SLEW_MARGIN MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
@@ -293,6 +293,20 @@ check-slvt-final:
 	scripts/check_slvt build/pnr/fmc_slice/8_final.def
 	scripts/check_slvt build/pnr/atsugi_fmc/8_final.def
 	scripts/check_slvt build/pnr/atsugi_fmc_revb/8_final.def
+
+# COST
+# Cells, spares, hold cells, areas and leakage at TT of each final layout, revision B's with
+# revision A's settings.
+COST_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
+
+cost:
+	$(MAKE) LEVEL=fmc_slice build/pnr/fmc_slice/cost.rpt
+	$(MAKE) LEVEL=atsugi_fmc build/pnr/atsugi_fmc/cost.rpt build/pnr/atsugi_fmc_revb/cost.rpt
+	@for level in $(COST_LEVELS); do echo "$$level: $$(tr '\n' ' ' < build/pnr/$$level/cost.rpt)"; done
+
+build/pnr/%/cost.rpt: build/pnr/%/8_final.odb flow/cost.tcl
+	STAGE=cost CORNER=typical DATABASE=$(CURDIR)/$< REPORT=$(CURDIR)/$@ RESULTS=$(CURDIR)/$(dir $@) \
+		$(call layout,flow/cost.tcl,$(dir $@)cost.log) || { tail -5 $(dir $@)cost.log; exit 1; }
 
 clean:
 	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)
