@@ -30,7 +30,17 @@ define handoff_common
 	cp $3/final.gds $(HANDOFF_DIR)/$1/$2.gds
 	cp $4/layout/final.v $(HANDOFF_DIR)/$1/$2.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $4/parasitics/$(call handoff_spef,$(corner)).spef $(HANDOFF_DIR)/$1/$2_$(corner).spef;)
+	$(call handoff_spares,$3/8_final.def,$(HANDOFF_DIR)/$1/$2_spares.txt)
 	$(call handoff_constraints,$1,$2,$3,$4,$5)
+endef
+
+# SPARES
+# $(call handoff_spares,DEF,LIST)
+define handoff_spares
+	{ echo "# spare cell, type, lower left corner in um"; \
+	  awk '$$1 == "-" && $$2 ~ /^spare_g/ { for (i = 3; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") \
+	      printf "%s %s %.3f %.3f\n", $$2, $$3, $$(i + 2) / 1000, $$(i + 3) / 1000 }' $1; } > $2
+	test $$(grep -c '^spare_g' $2) -gt 0 || { echo "no spare cell in $1"; exit 1; }
 endef
 # The sign-off run names its corners SS, TT and FF.
 handoff_spef = $(if $(filter slow,$1),SS,$(if $(filter typical,$1),TT,FF))

@@ -1,6 +1,6 @@
 include flow/atsugi_fmc_revb.mk
 
-.PHONY: revb revb-layout compare-pins
+.PHONY: revb revb-layout compare-pins image-revb picture-revb
 
 # REVISION B
 # Revision B starts from revision A's final database as it stands, and make builds neither
@@ -118,7 +118,19 @@ $(REVB_DIR)/configuration.txt: signoff/atsugi_fmc.toml signoff/atsugi_fmc_revb.t
 	echo "configuration shares $$(grep -c . $@.a) lines with revision A's" > $@
 	rm $@.a $@.b $@.new
 	cat $@
+
+# PICTURE
+picture-revb: doc/images/atsugi_fmc_revb_routed.png
+
+doc/images/atsugi_fmc_revb_routed.png: $(REVB_DIR)/8_final.odb flow/picture.tcl flow/atsugi_fmc.mk
+	mkdir -p doc/images
+	STAGE=8_final RESULTS=$(CURDIR)/$(REVB_DIR) IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=0 IMAGE_WIRES=1 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(REVB_DIR)/picture_routed.log 2>&1 \
+		|| { tail -5 $(REVB_DIR)/picture_routed.log; exit 1; }
 endif
+
+image-revb: revb
+	$(MAKE) LEVEL=atsugi_fmc picture-revb
 
 # PIN COMPARISON
 # The table of both revisions' pins is kept as doc/pin_comparison.rst.
