@@ -15,6 +15,11 @@ proc repair_on_extraction {rules setup_margin hold_margin design_options} {
         -design_args [concat $design_options $::env(DESIGN_REPAIR_OPTIONS)]
 }
 
+# Repair keeps a buffer at every port, and never takes one out because it does not pay.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
 # No later step rebuilds logic, swaps pins or takes a port buffer out.
 proc freeze_logic {} {
     set_opt_config -keep_logic 1 -keep_port_buffers 1
