@@ -44,6 +44,11 @@ if {[worst_slack -max] < 0} {
     estimate_parasitics -placement
 }
 
+# SCAN AND TEST ENABLES
+# Repair on global routes downsized a scan enable buffer with 37 loads from x8 to x2, so that
+# sign-off read 0.337 ns of slew against 0.32 (run r7).
+hold_constant_trees {scan_en test_mode}
+
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

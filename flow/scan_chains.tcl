@@ -313,3 +313,40 @@ proc write_scan_chains {file} {
     }
     close $handle
 }
+
+# CONSTANT TREES
+# The enables that case analysis holds constant reach their pins through buffer trees whose slew
+# no repair sees, so a later repair may downsize their buffers at will. Once placement has sized
+# them with margin they carry dont_touch. Their nets stay free, so that repair can still buffer
+# a net that the tree builder or the router stretched.
+proc hold_constant_trees {ports} {
+    set block [ord::get_db_block]
+    set held {}
+    set nets {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend held [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    if {[llength $held]} {
+        set_dont_touch [get_cells $held]
+    }
+    puts "constant trees: [llength $held] buffers of $ports held"
+}
