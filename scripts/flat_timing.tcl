@@ -61,6 +61,30 @@ read_parasitics
 puts "flat cells [llength [get_cells -hierarchical *]] nets [llength [get_nets -hierarchical *]] slices [llength [get_cells u_slice_*]]"
 if {$::env(TOP_SPEF) ne ""} {
     report_parasitic_annotation
+
+    # Spare gates leave their outputs open, and an open output has no wire to extract, so only
+    # unannotated drivers with a load count.
+    with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+    set listed 0
+    set loaded 0
+    foreach line [split $listing \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set driver [expr {[string first / $name] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+        if {[llength $driver] != 1} {
+            error "unannotated driver $name not found"
+        }
+        incr listed
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+            [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+            incr loaded
+        }
+    }
+    puts "unannotated drivers listed $listed with loads $loaded"
 }
 set check [dict get {slow max fast min} $::env(CORNER)]
 set worst [expr {[sta::worst_slack_cmd $check] * 1e12}]
