@@ -68,8 +68,12 @@ Checks
      - Both aspects lie within 6% of 2.5:1. Revision B's outline is revision A's less
        ``NORTH_RESERVE`` of the height, or comes from its own DEF (``--revision-b``).
 
-``make signoff`` also runs the floorplan rules (``scripts/check_floorplan``) and the SLVT share
-(``scripts/check_slvt``) on the final DEF of each level. Revision A is judged with revision B's
+``make signoff`` also runs the floorplan rules (``scripts/check_floorplan``), the spare rules
+among them, and the SLVT share (``scripts/check_slvt``) on the final DEF of each level. The
+spare rules read the level's spare plan, and revision B is judged against revision A's. The
+check prints the spares by type. On the routed slice with group 5 taken out of the DEF it fails
+``spare_groups`` (17 cells missing) and ``scan_chains``, since the group's flops were links of two
+chains. Revision A is judged with revision B's
 outline read from its DEF. Revision B is judged with ``--is-revision-b``: the rules that keep room
 in revision A for the ceded strip (``aspect_revision_b`` and ``macros_lower``) are printed as not
 judged, and every other rule of the top applies. That no shape lies in the strip is checked by

@@ -281,6 +281,22 @@ small good and bad inputs and expects each outcome.
    * - Scan chains
      - both
      - every scan flop has its scan input driven once the netlist has scan flops
+   * - Spare groups (``--spares``)
+     - both
+     - every group of the level's spare plan is whole in the DEF, of one mix, and its spares are
+       at least 1% of the standard cells
+   * - Spare connections
+     - both
+     - every gate input and flop data pin on its group's tie cell, no gate output connected, a
+       spare flop's QN only on its chain, its clock and scan enable on the trees of ``clk`` and
+       ``scan_en``
+   * - Spare ``dont_touch``
+     - both
+     - on every spare gate and tie cell (from the list that each stage writes beside its DEF),
+       and on a spare flop only where every register has it
+   * - Spare reach
+     - both
+     - every standard cell within 40 um (Manhattan) of the centre of a group
    * - SLVT cells
      - both
      - at most 28% of the standard cells

@@ -91,8 +91,8 @@ Stages
      - 4 s
    * - ``4_place``
      - ``place.tcl``
-     - Timing-driven global placement, chain stitching, port buffers, repair, detailed
-       placement, checks
+     - Timing-driven global placement, spare cells, chain stitching, port buffers, repair,
+       detailed placement, checks
      - 22 s
      - 40 s
    * - ``5_cts``
@@ -317,7 +317,12 @@ Placement and repair run at the slow corner with the platform's wire values, and
 
 #. Timing-driven global placement at a target density of 0.62, with one site of padding on each
    side of every cell.
-#. Scan chains stitched in placed order.
+#. Spare groups inserted on their grid (``flow/spares.tcl``, derived in *Atsugi-FMC plan*,
+   section Spare cells). Gate inputs and flop data pins go to the group's tie cell, gates and
+   tie nets get ``dont_touch``, and flops go on ``clk`` and ``scan_en``. The stage writes the
+   plan of the groups to ``spares.txt``, and every stage lists its ``dont_touch`` cells beside
+   its DEF.
+#. Scan chains stitched in placed order, the spare flops with the registers.
 #. In the slice, a buffer on every port (``PORT_BUFFERS``), because sign-off asks for one at
    each port that switches and repair leaves some ports straight on their logic. The top keeps
    its ports as they are, since its south pins sit in a blocked channel.

@@ -369,6 +369,85 @@ same logic and the same scan order. Only buffers and hold cells differ. It keeps
 
 No shape of the block lies in the ceded strip, the supply mesh and the bump map included.
 
+.. figure:: images/atsugi_fmc_routed.png
+   :width: 100%
+
+   Revision A, routed, with the slices along the south edge and the strip above them
+
+.. figure:: images/atsugi_fmc_revb_routed.png
+   :width: 100%
+
+   Revision B, routed, drawn at the same scale, with the north strip ceded
+
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in metal alone. Each slice has 16 groups of 16 spares
+on a 4 x 4 grid (pitch 24.2 um), and the top has 64 groups of 8 in two rows of 32 along its
+strip (pitch 13.7 um, rows 42.3 um apart), from the input and broadcast logic in the west to the
+merge, AXI master and index table in the east. Revision B keeps revision A's groups where they
+are, since none stands in the ceded strip. Every standard cell lies within 40 um of a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a slice group
+     - In a top group
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 1
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 1
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 1
+   * - ``AND2x2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``OR2x2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 1
+   * - ``OA21x2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - 1
+   * - ``XNOR2x1_ASAP7_75t_R``
+     - 2
+     - 1
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 2
+   * - ``TIELOx1_ASAP7_75t_R`` (ties the group's inputs)
+     - 1
+     - 1
+
+A spare is named ``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_1`` in group 7), its group's
+tie cell ``spare_gNN_tielo`` and the tie net ``spare_gNN_tie``. ``get_cells spare_*`` in a
+timing session, or the component names of the DEF, list them, and ``make handoff`` writes each
+level's spares with their type and place into ``CELL_spares.txt`` beside its views. The gates and
+the tie cells carry ``dont_touch``.
+
+A fix in metal uses them as follows.
+
+* Pick the spares of the group nearest the logic to be changed.
+* Disconnect each spare input that the fix uses from the tie net and connect it to its new
+  net. Inputs that stay unused remain on the tie.
+* Connect the spare's output to its loads, disconnecting them from their old driver.
+* Reroute only the changed nets on the routed database (incremental global routing, the old
+  wires of those nets removed, detailed routing), then extract and time again.
+
+A spare flop is already clocked by a leaf of the tree and stitched into a scan chain, and its
+data pin is tied low. A fix connects D to its logic and adds loads to QN, and keeps the QN
+connection to the next scan input, so that the chain, the tree and the port registers' clock
+arrival stay as they are.
+
 Hand-off views
 --------------
 

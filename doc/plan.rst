@@ -522,6 +522,134 @@ For the analysis, the macros count as 2.0 mW per ``fakeregfile_128x64``, 1.5 mW 
 13.2 mW at the east end of the strip, which makes the east end the point to watch. Cell power
 comes from the workload run.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates and flops, so that a logic fix found after the base layers are
+made can be done in metal alone. Each slice has its own, so every slice instance has them, and
+the top has its own in the strip. Revision B inherits the top's spares from revision A's
+database.
+
+Spares must make up at least 1% of a level's standard cells, and every standard cell must lie
+within 40 um (Manhattan) of a group. The groups stand on a regular grid over the level's
+standard-cell area, which is the bounding box of the rows that macros, their halos and hard
+blockages leave free. On a grid of c columns and r rows over an area of W by H, the point
+farthest from every node lies W/(2c) + H/(2r) from the nearest one. The flow takes the fewest
+nodes that keep this reach within 28 um, that give at least 1.1% of the cells placed when the
+spares go in, and that put no node in the north strip that revision B cedes. The 12 um left to
+40 um take up nodes moved off a macro (up to 8.3 um beside the top's east macro columns),
+legalization and the spread of a group. The share is 1.1% rather than 1% because the clock tree
+and hold repair add up to 10% to the cells after placement.
+
+The north strip of revision A holds only the buffers of the north ports. Three rows of groups
+over the top's strip would put the upper one at 170.6 um, in that strip, and the tree would then
+reach its flops there. That cost the top 2,167 hold cells in run s1, against 1,643 in 1.0 and
+1,616 with two rows in run s2, so the top takes two rows of 32 groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Standard-cell area
+     - 96.93 x 96.93 um
+     - 437.83 x 84.51 um (the strip)
+   * - Cells placed before the spares
+     - 22,281
+     - 19,587
+   * - Spares in a group
+     - 16
+     - 8
+   * - Least count for 1.1%
+     - 16
+     - 27
+   * - Grid
+     - 4 x 4, pitch 24.2 x 24.2 um
+     - 32 x 2, pitch 13.7 x 42.3 um
+   * - Reach of the grid
+     - 24.2 um
+     - 28.0 um
+   * - Groups and spares
+     - 16 groups, 256 spares
+     - 64 groups, 512 spares
+
+The reach sets the count at the top, where the strip is long and most of it is sparsely used,
+and the share sets it in the slice. A group has fewer cells at the top for that reason. Both
+revisions share the top's groups, and none stands in the ceded strip.
+
+The mix comes from the logic that a fix would touch, which is control (valid, ready, credit
+and last terms), enables, muxing and comparison, not the datapath. Every cell is RVT at x1,
+the drive of the median cell at both levels (19,254 of 22,673 placed cells in the slice and
+14,856 of 20,632 at the top are x1). AND2, OR2 and OA21 come at x2 because their smaller sizes
+are barred from the flow. The flops are ``SDFHx1``, the kind of nearly all registers at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Slice
+     - Top
+     - Use in a fix
+   * - ``INVx1``
+     - 2
+     - 1
+     - Polarity of a term or an enable. The inverter is the commonest logic cell at both levels.
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 1 each
+     - Decoding and qualifying control terms. Together they build any small function.
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - none
+     - Enables and hold terms without an inverter
+   * - ``AO21x1``
+     - 1
+     - 1
+     - Set and clear terms of a state bit
+   * - ``OA21x2``
+     - 1
+     - none
+     - The dual of AO21 for active-low terms
+   * - ``AO22x1``
+     - 2
+     - 1
+     - A 2:1 mux with an inverter on the select. The RTL's muxes map to the AO22 to AO332 family.
+   * - ``XNOR2x1``
+     - 2
+     - 1
+     - Bit comparison of counters and indices, reduced by NAND or NOR
+   * - ``SDFHx1``
+     - 2
+     - 2
+     - A missed state bit or a pipeline stage. The top keeps two of its eight because a fix to a
+       handshake or a counter usually adds state.
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - Holds every gate input and flop data pin of the group low
+
+No clock gate is kept spare, because a clock gate that a fix adds in metal would change the
+tree's balance.
+
+The spares go in after global placement and are legalized with the other cells. Gate inputs
+and flop data pins hang on the group's tie cell, gate outputs are left open, and the gates, the
+tie cell and its net carry ``dont_touch``. The flops are treated differently.
+
+* A spare flop's clock pin is on the main clock from the start, so the tree builder takes it as
+  a sink like any register and hangs it on a nearby leaf. A fix then connects only D and QN, no
+  clock wire changes, and no leaf gains a load. A tied clock pin would have to be joined to a
+  leaf in metal, which adds a load to that leaf and moves the arrival of its registers,
+  including port registers, with no tree repair to follow.
+* Spare flops join the scan chains like any register (SE on the scan enable, SI from the
+  previous flop in placed order), so they are shift-tested from the start. A fix that uses one
+  finds it already in a chain, and the chains and their lengths stay as the tester has them.
+  Their QN therefore drives the next scan input, which is the only load a spare flop may have.
+* Spare flops carry no ``dont_touch``, because the tree builder stops on a flop that has it.
+  Repair may then size one or change its threshold voltage, as for any register. In revision B every
+  register of revision A carries ``dont_touch`` as frozen logic, the spare flops included.
+
 Budgets
 -------
 
