@@ -318,11 +318,11 @@ survivor, and the slice figures below.
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
 
-Both levels meet their bars. The top check took 1,025 s. It still reports a failure, for the
-row ``atsugi_fmc:mutants:all`` of ``signoff/pending``, under which nothing fails now, so that row
-must be removed. Top 13 is caught by the close race (see below). The four survivors at the top
-and the six at the slice level were each checked by hand, and we found none that a test at the
-pins can catch. Each one is listed below with the reason.
+Both levels meet their bars. The top check took 1,025 s. It reported a failure only for the
+row ``atsugi_fmc:mutants:all`` of ``signoff/pending``, under which nothing failed any more, and
+that row has since been removed (``signoff/pending`` is empty). Top 13 is caught by the close race (see below). For each of the four
+survivors at the top and the six at the slice level, the table below gives the reason why no
+test at the pins can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +394,8 @@ and ``take``. A tile presented before the first commit, with the tile buffers us
 256 entries unreleased, therefore meets a low ``act_ready`` and never enters the block, in the
 RTL and in the mutant alike. Only the close of a commit shuts admission in time.
 
-We confirmed this with a copy of ``fmc_input.sv`` outside the project that counts the cases
-below, built with the testbench of the race of 16 commits and run on the 12 runs, which all
+A copy of ``fmc_input.sv`` outside the project that counts the cases below confirmed this,
+built with the testbench of the race of 16 commits and run on the 12 runs, which all
 passed. It reads internal signals, so it is not part of the testbench.
 
 .. list-table::
