@@ -52,7 +52,9 @@ Checks
        reference register that the port budgets chose there, so that the budgets count from the
        mean arrival at the top's own registers and not from one that includes the slices'.
      - Setup slack at SS and hold slack at FF are not negative in either mode, and at most 1% of
-       the nets have unannotated drivers.
+       the nets have an unannotated driver with a load. Open outputs, such as the spare gates',
+       have no wire and are not counted. With the slice's parasitics given in place of the top's
+       (run r7's netlists), 6.19% of the nets are unannotated and every line fails.
    * - ``check-flat-timing-revb``
      - As ``check-flat-timing``, with revision B's top netlist and parasitics in place of
        revision A's. It reads revision B's sign-off output, so ``make signoff`` runs it after

@@ -47,7 +47,7 @@ Clock at the ports
 
 The port budgets count from the mean clock arrival at the block's registers, so the SoC sees
 the block as a register clocked at that arrival. The figures below are those of sign-off run
-r5, apart from revision B's clock skew, which is r4's.
+r8 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -56,20 +56,20 @@ r5, apart from revision B's clock skew, which is r4's.
      - Revision A
      - Revision B
    * - Mean ``clk`` insertion delay at SS, TT, FF
-     - 449, 322, 249 ps
-     - 452, 318, 243 ps
+     - 449, 312, 235 ps
+     - 390, 274, 209 ps
    * - Mean ``reg_clk`` insertion delay at SS
-     - 497 ps
-     - 506 ps
+     - 496 ps
+     - 452 ps
    * - Clock skew at SS
-     - 35.7 ps
-     - 33.8 ps (r4)
+     - 47.9 ps
+     - 42.4 ps
    * - Port registers from the mean arrival, worst corner
-     - 19.9 ps
-     - 18.9 ps
+     - 25.7 ps
+     - 24.3 ps
    * - ``reg_clk`` delay buffers at its root
      - 10
-     - 10
+     - 9
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -111,12 +111,10 @@ are left out of the registers, as in the sign-off port budgets. The files also s
 the netlist holds the clock trees, and they read with the delivered netlist, SPEF, Liberty and
 the kit's and memories' Liberty alone. Both modes of a level name the same pins.
 
-The figures are those of run h1, a development run of ``make handoff`` on the layouts of this
-branch, with the layout flow's netlist and extraction standing in for the sign-off runs (one
-extraction for all three corners). They will be renewed after the release build, and each
-hand-off folder holds its own figures in ``CELL_clock_arrival.rpt``.
+The figures are those of ``make handoff`` on the layouts and sign-off runs of r8. Each hand-off
+folder holds its own figures in ``CELL_clock_arrival.rpt``.
 
-.. list-table:: Clock arrival in ps, mean at the registers and at the reference pin (run h1)
+.. list-table:: Clock arrival in ps, mean at the registers and at the reference pin (r8)
    :header-rows: 1
 
    * - Level
@@ -126,54 +124,56 @@ hand-off folder holds its own figures in ``CELL_clock_arrival.rpt``.
      - FF, mean and pin
    * - ``fmc_slice``
      - ``clk``
-     - 223.38, 223.46
-     - 155.49, 155.60
-     - 118.29, 118.20
+     - 219.37, 219.42
+     - 152.55, 152.57
+     - 115.62, 115.67
    * - Revision A
      - ``clk``
-     - 437.87, 437.67
-     - 311.09, 311.16
-     - 239.70, 239.84
+     - 448.87, 449.21
+     - 311.67, 311.35
+     - 234.79, 234.64
    * - Revision A
      - ``reg_clk``
-     - 496.62, 496.57
-     - 344.48, 344.51
-     - 258.82, 258.90
+     - 495.61, 495.65
+     - 344.32, 344.30
+     - 259.02, 258.98
    * - Revision B
      - ``clk``
-     - 443.06, 443.05
-     - 309.91, 310.03
-     - 235.87, 235.91
+     - 390.71, 390.48
+     - 273.52, 273.65
+     - 209.06, 209.13
    * - Revision B
      - ``reg_clk``
-     - 499.59, 499.46
-     - 345.66, 345.59
-     - 258.89, 258.82
+     - 452.15, 452.17
+     - 313.69, 313.67
+     - 235.54, 235.50
 
-.. list-table:: Reference pins (run h1)
+.. list-table:: Reference pins (r8)
    :header-rows: 1
 
    * - Level
      - ``clk``
      - ``reg_clk``
    * - ``fmc_slice``
-     - ``u_row_delay.magnitude_line[682]$_DFF_P_/CLK``
+     - ``g_group[1].g_built.u_mix_group.g_entry[8].entry_value[32]$_DFF_P_/CLK``
      -
    * - Revision A
-     - ``g_drain[2].u_drain.word_data[16]$_DFF_P_/CLK``
-     - ``u_reg_port.reg_rdata[15]$_SDFFE_PP0P_/CLK``
+     - ``g_drain[3].u_drain.stage_data[2]$_DFF_P_/CLK``
+     - ``u_reg_port.hold_address[8]$_DFFE_PP_/CLK``
    * - Revision B
-     - ``u_reg_core.g_weight[6].row[16]$_SDFF_PP0_/CLK``
-     - ``u_reg_port.hold_wdata[12]$_DFFE_PP_/CLK``
+     - ``u_merge.beat_store[3][4]$_DFFE_PP_/CLK``
+     - ``u_reg_port.hold_address[9]$_DFFE_PP_/CLK``
 
-The pin lies within 0.2 ps of the mean at every corner. Sign-off times each corner alone and
+The pin lies within 0.4 ps of the mean at every corner. Sign-off times each corner alone and
 takes the register nearest the mean at that corner, which can be another one. A port path then
 differs by more than the gap in arrival, because the clock reconvergence credit depends on the
-clock path that the reference register shares with the register at the port. In run h1 we read
+clock path that the reference register shares with the register at the port. Run h1 read
 the flow's SDC with its helper at SS and at FF alone, on the same delivered views, and compared
 the worst slacks with those of the delivered SDC. They differed by up to 2.3 ps in ``func``
 (revision B, setup and hold at SS) and by 7.1 ps in ``shift`` (slice, setup at SS, where the
-credit was 8.7 ps against 16.6 ps, on a slack of 5.7 ns). TT was not compared.
+credit was 8.7 ps against 16.6 ps, on a slack of 5.7 ns). TT was not compared. In r8 the
+read-back of the delivered ``func`` SDC at SS gave setup slacks of 29.35, 2.01 and 14.10 ps for
+the slice and revisions A and B, against sign-off's 29.48, 2.64 and 12.97 ps.
 
 Power
 -----
@@ -465,17 +465,16 @@ line that is not one SDC command with literal values. The two resets of the top,
 no input delay in ``func`` by design, are the only ports allowed to lack one.
 ``make LEVEL=atsugi_fmc handoff-check-bad-inputs`` shows the read-back stopping on three spoiled
 copies of the slice's ``func`` SDC. SHA256SUMS is written only after every read-back has passed,
-and it lists the 33 views and the three clock arrival reports.
+and it lists the 33 views, the three clock arrival reports and the three spare lists.
 
 Status
 ------
 
-All three levels are signed off: the slice, revision A and revision B each pass a whole sign-off
-run (r5, ``make signoff`` on a clean checkout of ``a07b658``, and r6 on ``bb6c246``, whose recorded
-figures equal r5's), and the project's own checks pass, flat timing across the hierarchy
-included: revision A setup +32.2 ps at SS and hold +1.8 ps at FF, revision B setup +9.0 ps and
-hold +3.8 ps, in both modes (r6). Revision B keeps revision A's ports, logic and pin order
-(``frozen``), with 1,879 buffers and delay cells added and 1,121 removed. Each level's drop stays
-within its share of the 2.5% (slice 0.41%, top 1.53% in revision A and 1.52% in revision B).
-Release 1.0 is ``bb6c246`` (tag ``v1.0``): after r6, ``signoff run --release`` passed on every
-level on that checkout.
+All three levels are signed off in release 1.1 (``d81823d``, tag ``v1.1``): the slice, revision
+A and revision B each pass a whole sign-off run in r8, ``make signoff`` on a clean checkout of
+that commit, and the project's own checks pass, flat timing across the hierarchy included:
+revision A setup +2.8 ps at SS and hold +4.6 ps at FF, revision B setup +12.8 ps and hold
++4.6 ps, in both modes. Revision B keeps revision A's ports, logic and pin order (``frozen``).
+Each level's drop stays within its share of the 2.5% (slice 0.41%, top 1.53% in revision A and
+1.52% in revision B). Run r9 repeated r8 on a new host with equal recorded figures, and after
+it ``signoff run --release`` passed on every level on that checkout. Release 1.0 is ``bb6c246`` (tag ``v1.0``, run r6).

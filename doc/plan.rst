@@ -557,7 +557,7 @@ reach its flops there. That cost the top 2,167 hold cells in run s1, against 1,6
      - 437.83 x 84.51 um (the strip)
    * - Cells placed before the spares
      - 22,281
-     - 19,587
+     - 19,606
    * - Spares in a group
      - 16
      - 8
@@ -580,10 +580,10 @@ revisions share the top's groups, and none stands in the ceded strip.
 
 The mix comes from the logic that a fix would touch, which is control (valid, ready, credit
 and last terms), enables, muxing and comparison, not the datapath. Every cell is RVT at x1,
-the drive of the median cell at both levels (19,254 of 22,673 placed cells in the slice and
-14,856 of 20,632 at the top are x1). AND2, OR2 and OA21 come at x2 because their smaller sizes
-are barred from the flow. The flops are ``SDFHx1``, the kind of nearly all registers at both
-levels.
+the drive of the median cell at both levels (in the placement of run b1, 19,254 of 22,673
+cells in the slice and 14,856 of 20,632 at the top are x1). AND2, OR2 and OA21 come at x2
+because their smaller sizes are barred from the flow. The flops are ``SDFHx1``, the kind of
+nearly all registers at both levels.
 
 .. list-table::
    :header-rows: 1

@@ -279,3 +279,113 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - not checked
      - not measured
      - ``h1_handoff_sdc.rst``
+   * - b1
+     - all three
+     - ``bb6c246`` (v1.0) rebuilt to GDS, ``make cost`` and the sign-off power check alone
+     - see record
+     - see record
+     - see record
+     - 0
+     - not checked
+     - 4,096.8; 3,817.7; 3,844.8
+     - ``r8_release.rst``
+   * - s1
+     - all three
+     - spares on a 16 x 3 grid at the top (``f4609d9``), layout flow and ``make cost`` only
+     - see record
+     - see record
+     - see record
+     - 0
+     - not checked
+     - 4,147.2; 3,905.3; 3,956.3
+     - ``r8_release.rst``
+   * - s2
+     - all three
+     - spares with no node in the ceded strip (``a50e50b``), layout flow and ``make cost`` only
+     - see record
+     - see record
+     - see record
+     - 0
+     - not checked
+     - 4,147.2; 3,889.1; 3,913.2
+     - ``r8_release.rst``
+   * - r7
+     - all three
+     - ``make signoff`` in the development checkout at ``a765262``; fails at the top and revision B
+     - +39.7; +14.7; -6.9
+     - see record
+     - +3.4; +8.2; +10.4
+     - 0
+     - 0
+     - 4,147.2; 3,889.1; 3,913.2
+     - ``r8_release.rst``
+   * - s3
+     - all three
+     - port buffers and enable trees kept (``bb95837``), sign-off's electrical, slack and clocks alone
+     - +29.5; +2.6; +13.0
+     - 0
+     - +4.5; +6.2; +8.9
+     - 0
+     - not checked
+     - 4,139.8; 3,878.8; 3,893.9
+     - ``r8_release.rst``
+   * - r8
+     - ``fmc_slice``
+     - ``make signoff`` on ``d81823d`` (v1.1), then ``--release``
+     - +29.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,139.8
+     - ``r8_release.rst``
+   * - r8
+     - ``atsugi_fmc``
+     - ``make signoff`` on ``d81823d`` (v1.1), then ``--release``
+     - +2.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,878.8
+     - ``r8_release.rst``
+   * - r8
+     - ``atsugi_fmc_revb``
+     - ``make signoff`` on ``d81823d`` (v1.1); ``--release`` cut off by a change of host
+     - +13.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,893.9
+     - ``r8_release.rst``
+   * - r9
+     - ``fmc_slice``
+     - r8 repeated on a new host: ``make signoff`` and ``--release`` on ``d81823d`` (v1.1)
+     - +29.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,139.8
+     - ``r8_release.rst``
+   * - r9
+     - ``atsugi_fmc``
+     - r8 repeated on a new host: ``make signoff`` and ``--release`` on ``d81823d`` (v1.1)
+     - +2.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,878.8
+     - ``r8_release.rst``
+   * - r9
+     - ``atsugi_fmc_revb``
+     - r8 repeated on a new host: ``make signoff`` and ``--release`` on ``d81823d`` (v1.1)
+     - +13.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,893.9
+     - ``r8_release.rst``

@@ -2,47 +2,47 @@ name,figure,value
 atsugi_fmc,bench_act_bytes_per_cycle,32
 atsugi_fmc,bench_axi_bytes_per_cycle,16
 atsugi_fmc,bench_cycles,9822
-atsugi_fmc,cell_area_um2,3817.73
+atsugi_fmc,cell_area_um2,3878.79
 atsugi_fmc,core_area_um2,80386
 atsugi_fmc,die_area_um2,81732.9
 atsugi_fmc,excepted_endpoints,174
 atsugi_fmc,exceptions,10
-atsugi_fmc,hold_slack_ns,0.002768
+atsugi_fmc,hold_slack_ns,0.006227
 atsugi_fmc,max_delays_ns,0.9375
 atsugi_fmc,period_ns,0.9375
-atsugi_fmc,power_mw,172.296
-atsugi_fmc,setup_slack_ns,0.043371
+atsugi_fmc,power_mw,173.229
+atsugi_fmc,setup_slack_ns,0.002642
 atsugi_fmc,synth_cells,16368
-atsugi_fmc,timed_endpoints,24306
-atsugi_fmc,wire_length_um,279677
+atsugi_fmc,timed_endpoints,24562
+atsugi_fmc,wire_length_um,281529
 atsugi_fmc_revb,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb,bench_cycles,9822
-atsugi_fmc_revb,cell_area_um2,3844.8
+atsugi_fmc_revb,cell_area_um2,3893.9
 atsugi_fmc_revb,core_area_um2,72229.1
 atsugi_fmc_revb,die_area_um2,73559.6
 atsugi_fmc_revb,excepted_endpoints,174
 atsugi_fmc_revb,exceptions,10
-atsugi_fmc_revb,hold_slack_ns,0.01033
+atsugi_fmc_revb,hold_slack_ns,0.008884
 atsugi_fmc_revb,max_delays_ns,0.9375
 atsugi_fmc_revb,period_ns,0.9375
-atsugi_fmc_revb,power_mw,172.361
-atsugi_fmc_revb,setup_slack_ns,0.009737
+atsugi_fmc_revb,power_mw,173.232
+atsugi_fmc_revb,setup_slack_ns,0.012967
 atsugi_fmc_revb,synth_cells,16368
-atsugi_fmc_revb,timed_endpoints,24306
-atsugi_fmc_revb,wire_length_um,279427
+atsugi_fmc_revb,timed_endpoints,24562
+atsugi_fmc_revb,wire_length_um,281993
 fmc_slice,bench_act_bytes_per_cycle,32
 fmc_slice,bench_axi_bytes_per_cycle,16
 fmc_slice,bench_cycles,9822
-fmc_slice,cell_area_um2,4096.79
+fmc_slice,cell_area_um2,4139.76
 fmc_slice,core_area_um2,9395.42
 fmc_slice,die_area_um2,9818.83
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,4
-fmc_slice,hold_slack_ns,0.00381
+fmc_slice,hold_slack_ns,0.00451
 fmc_slice,period_ns,0.9375
-fmc_slice,power_mw,24.4523
-fmc_slice,setup_slack_ns,0.03306
+fmc_slice,power_mw,24.5864
+fmc_slice,setup_slack_ns,0.029483
 fmc_slice,synth_cells,21180
-fmc_slice,timed_endpoints,24134
-fmc_slice,wire_length_um,162673
+fmc_slice,timed_endpoints,24198
+fmc_slice,wire_length_um,164637

@@ -14,14 +14,18 @@ All three levels pass a whole sign-off run (SIGNOFF PASS): the slice `fmc_slice`
 revision A as an ECO. Every check of the project's own passes as well, and `signoff/pending` is
 empty.
 
-The figures are from run r6, one `make signoff` run on a clean checkout of commit `bb6c246`,
-which rebuilds all three layouts to GDS, runs the sign-off command whole on each and then the
-project's own checks. Its recorded figures equal those of r5 (`a07b658`, recorded in
-`2c403dd`), since no input of the layouts changed. Run names refer to `runs/`.
+Release 1.1 is commit `d81823d`, tagged `v1.1`. Its figures are from run r8, one `make signoff`
+run on a clean checkout of that commit with an empty build folder, which rebuilds all three
+layouts to GDS, runs the sign-off command whole on each and then the project's own checks. Run
+r9 repeated r8 on a new host, and every recorded figure came out equal. After r9, `signoff run
+--release` passed on that checkout on every level: `fmc_slice` (29 passed, 17 of 17 recorded
+figures compared), `atsugi_fmc` (30 passed, 18 of 18) and `atsugi_fmc_revb` (31 passed, 18 of
+18) (`runs/r8_release.rst`). Run names refer to `runs/`.
 
-Release 1.0 is commit `bb6c246`, tagged `v1.0`. After r6, `signoff run --release` passed on
-that checkout on every level: `fmc_slice` (29 passed, 17 of 17 recorded figures compared),
-`atsugi_fmc` (30 passed, 18 of 18) and `atsugi_fmc_revb` (31 passed, 18 of 18) (`runs/r6_release.rst`).
+Against release 1.0 (`bb6c246`, tag `v1.0`, `runs/r6_release.rst`), 1.1 adds spare cells to the
+slice and the top for fixes in metal alone, delivers SDC files that read without the sign-off
+port helper and are read back by `make handoff`, and keeps port buffers and the scan and test
+enable trees through repair. RTL, constraints and limits are unchanged.
 
 The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
 its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
@@ -29,25 +33,31 @@ slice's simulation-only assertions on a reset of 8 cycles or more.
 
 ## Targets and results
 
+Every figure below is from run r8 on commit `d81823d` (release 1.1), at all three levels, and
+equals r9's. The
+figures of 1.0 are in `runs/r6_release.rst`, and the cost of the spares against 1.0 in
+`runs/r8_release.rst`.
+
 | Target | Specification | Slice | Top, revision A | Top, revision B |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | +33.1 ps | +43.4 ps | +9.7 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +3.8 ps | +2.8 ps | +10.3 ps |
+| Core clock at SS, 0.63 V, 100 C | 0.9375 ns, setup uncertainty 28 ps | +29.5 ps | +2.6 ps | +13.0 ps |
+| Hold, both modes, every corner | 8 ps uncertainty | +4.5 ps | +6.2 ps | +8.9 ps |
 | Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | from the mean clock arrival | met | met in both modes at every corner | met in both modes at every corner |
-| Port registers from the mean arrival | at most 30 ps (ASAP7) | 16.0 ps | 19.9 ps | 18.9 ps |
-| Clock slew at TT | at most 60 ps (ASAP7) | 37.0 ps | 40.7 ps | 38.0 ps |
-| Static IR drop | slice 0.75%, top 1.75% | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.52% (VDD), 1.39% (VSS) |
-| Outline | slice about square at 47%; top about 2.5:1, channels at most 12 um | 99.09 x 99.09 um, 50.0% routed | 439.992 x 185.760 um, 2.37:1 | 439.992 x 167.184 um, 2.63:1 |
+| Port registers from the mean arrival | at most 30 ps (ASAP7) | 8.2 ps | 25.7 ps | 24.3 ps |
+| Clock slew at TT | at most 60 ps (ASAP7) | 38.4 ps | 38.8 ps | 39.3 ps |
+| Static IR drop | slice 0.75%, top 1.75% | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.52% (VDD), 1.40% (VSS) |
+| Outline | slice about square at 47%; top about 2.5:1, channels at most 12 um | 99.09 x 99.09 um, 50.4% routed | 439.992 x 185.760 um, 2.37:1 | 439.992 x 167.184 um, 2.63:1 |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held, 0 router violations, DRC and LVS clean | same | same |
 | SLVT share | at most 28% per level | 0% | 0% | 0% |
-| Hold cells | about one per memory input (160, 670) | 263, 144 at memory inputs | 1,643, 674 at memory inputs | 2,004, 745 at memory inputs |
-| Power on the workload, TT | | 24.5 mW | 172.3 mW with the slices | 172.4 mW |
+| Spare cells | at least 1% of the cells, every cell within 40 um of a group | 256 in 16 groups, 1.08%, farthest cell 24.2 um | 512 in 64 groups, 1.99%, farthest cell 28.9 um | revision A's 512, 1.94%, 28.5 um |
+| Hold cells | about one per memory input (160, 670) | 286, 163 at memory inputs | 1,573, 743 at memory inputs | 1,694, 765 at memory inputs |
+| Power on the workload, TT | | 24.6 mW | 173.2 mW with the slices | 173.2 mW |
 | Size | about 27,000 cells per slice, 16,000 top | 21,180 | 16,368 (101,039 with the slices) | same logic |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 26 of 30, 20 of 20 | same RTL, 26 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.1% | same RTL |
 | Rate loop | next row's step within 7 cycles, update in 1 | 5 cycles, `make check-rate-loop` | | |
 | Input and AXI throughput | at least 31.9 and 15.9 bytes per cycle | 32.000 and 16.000 (bench `workload`) | | |
-| Flat timing across the hierarchy | both modes | | setup +32.2 ps, hold +1.8 ps at FF | setup +9.0 ps, hold +3.8 ps at FF |
+| Flat timing across the hierarchy | both modes | | setup +2.8 ps, hold +4.6 ps at FF | setup +12.8 ps, hold +4.6 ps at FF |
 
 ## Layout of the repository
 
@@ -78,10 +88,12 @@ The test command, which CI runs, is:
 It synthesizes and places the slice and the top, proves the placed slice equal to the RTL,
 runs the model's self-tests and the floorplan and SLVT checks, and runs the sign-off command's
 `lock`, `design`, `bench` and `mutants` checks and its early constraint checks on both levels.
-It takes about 16 minutes.
+It took 10 minutes on 15 cores on `507f6ae`.
 
 Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`, `make synth-top`,
-`make place-top`, `make equivalence-slice`, `make images`, `make revb`, `make compare-pins`.
+`make place-top`, `make equivalence-slice`, `make images`, `make revb`, `make image-revb`,
+`make compare-pins`, and `make cost`, which reports cells, spares, hold cells, areas and leakage
+of each final layout.
 A stage reruns only when the content of its inputs or settings changes.
 
 The sign-off run is
@@ -94,13 +106,15 @@ checks: scan shift on every chain of both levels, four-state outputs after reset
 from a random start, flat timing of revision A in both modes, the floorplan and SLVT rules on the final
 layouts of both revisions, the rate-loop bound and the pin comparison of the two revisions,
 and after revision B's sign-off, flat timing across revision B's hierarchy. It prints one line
-per level and per check and ends non-zero on any failure. It took 68 minutes on 15 cores in r6
-(107 in r5 on another host), the own checks running beside revision B's sign-off.
+per level and per check and ends non-zero on any failure. It took 67 minutes on 15 cores
+in r8 (68 in r6) and 133 in r9 on a slower host, the own checks running beside revision B's
+sign-off.
 Only SIGNOFF PASS from the `signoff` command counts as signed off. After it, `make handoff`
 writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and of the
 slice into `build/handoff/`. The SDC files stand alone, with each port delay counted from a named
 register clock pin, and `make handoff` reads each of them back at every corner in a fresh timing
-session with the delivered views (doc/integration.rst, section Hand-off views).
+session with the delivered views (doc/integration.rst, section Hand-off views). Each folder also
+lists its level's spare cells.
 
 ## Open items
 
@@ -112,3 +126,13 @@ session with the delivered views (doc/integration.rst, section Hand-off views).
   design that closed one cycle earlier or later would also pass (doc/verification.rst).
 - **Estimates.** Power, static drop and the timing of memory paths rest on the memories'
   typical views and on the specification's memory power figures (doc/integration.rst).
+- **Thin margins at the top.** Revision A meets setup at SS by 2.6 ps in r8 (+43.4 in 1.0), and
+  by 2.8 ps in flat timing, on the AXI input path from `m_axi_wready` to
+  `u_merge.beat_count[2]`. Its port registers sit up to 25.7 ps from the mean clock arrival
+  (19.9 in 1.0), against 30. Both are met, but a later change to revision A's layout will need
+  to look at them first.
+- **Spare flops are not held.** They carry no `dont_touch`, since the tree builder stops on one,
+  so repair may size them or change their threshold voltage like any register. One of the
+  top's 128 became `SDFHx2` in r8. The floorplan check accepts any SDFH there and lists each one.
+- **Hold cells move with any change of the layout.** With the same logic, the top needed 1,643 in
+  1.0, 1,573 in 1.1 and between 1,573 and 2,167 in the trial builds (runs/r8_release.rst).
