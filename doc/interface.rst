@@ -228,7 +228,8 @@ as zero.
      - ``STATUS``
      - R, W1C
      - ``[0]`` configured, ``[1]`` configuration incomplete, ``[2]`` commit refused (W1C),
-       ``[3]`` framing error (W1C), ``[4]`` block empty.
+       ``[3]`` framing error (W1C), ``[4]`` block empty, ``[5]`` AXI error seen (W1C, from
+       metal revision 1).
    * - ``0x026``
      - ``AXI_ERRORS``
      - R, W clears
@@ -242,6 +243,10 @@ as zero.
      - RW
      - Write ``[8:0]``: release that many index entries, oldest first. Read ``[8:0]``: number
        of unreleased entries.
+   * - ``0x029``
+     - ``REVISION``
+     - R
+     - ``[7:0]`` metal revision, which is 1 (from metal revision 1). Writes are ignored.
    * - ``0x100`` to ``0x1FF``
      - ``INDEX``
      - R
@@ -255,6 +260,15 @@ are shadows. They take effect only at an accepted commit. All of them reset to z
 ``STATUS.configuration incomplete`` is set by ``rst_n`` and stays set until each of the 36
 configuration registers has been written since then. ``STATUS.block empty`` is high when no
 admitted tile is in the block and no burst is outstanding.
+
+``STATUS.AXI error seen`` is set by every error response that ``AXI_ERRORS`` counts, at the edge
+at which it is counted, and also when the count is saturated at ``0xFFFF`` or is being cleared
+at that edge. It is cleared by a write to ``STATUS`` with bit 5 set and by ``rst_n``. An error
+counted at the edge at which that write takes effect leaves the flag set. ``AXI_ERRORS`` and its
+clear do not change the flag.
+
+``STATUS.AXI error seen`` and ``REVISION`` exist from metal revision 1. Metal revision 0
+(release 1.1) reads zero in both, since ``0x029`` is an unlisted address there.
 
 Commit
 ------
@@ -306,6 +320,31 @@ phase of ``reg_clk`` against ``clk``.
 
 A first beat accepted while a short tile is padded waits behind the padding, so it may start the
 first tile after the commit even when it was accepted in cycle 1 or earlier.
+
+Register write timing
+---------------------
+
+A register write is taken, and its cycles are counted, as a ``COMMIT`` request is. The write
+takes effect at the ``clk`` edge of cycle 3, one cycle after the sequencer has started the
+command. A ``reg_clk`` edge inside the setup or hold window of a ``clk`` edge moves this by one
+cycle either way, so a write takes effect in cycle 2, 3 or 4.
+
+A write response whose handshake (``m_axi_bvalid`` and ``m_axi_bready`` high) is at ``clk``
+edge ``h`` is counted in ``AXI_ERRORS``, and sets ``STATUS.AXI error seen``, at edge ``h + 2``.
+For a write to ``STATUS`` with bit 5 set and an error response at edge ``h``, counted from
+cycle 0 of that write, the flag is left as follows (from metal revision 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge ``h``
+     - ``STATUS.AXI error seen`` after the write
+   * - -1 or earlier
+     - Cleared
+   * - 0 or 1
+     - Either
+   * - 2 or later
+     - Set
 
 Reset behaviour
 ---------------
