@@ -232,18 +232,21 @@ ci-signoff:
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
-# reads the slice's, and revision B last, because it is laid out from revision A. The project's
-# own checks and the pin comparison of the two revisions read the slice's and revision A's
-# sign-off folders and revision B's layout, so they run beside revision B's sign-off. Flat timing
-# of revision B reads the parasitics of that sign-off, so it runs last. Each step prints one
-# line, and the target fails when any of them does.
-SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
+# reads the slice's, then revision B, which is laid out from revision A, and metal revision 1 of
+# both last. The project's own checks and the pin comparison of the two revisions read the
+# slice's and revision A's sign-off folders and revision B's layout, so they run beside revision
+# B's sign-off. The checks of metal revision 1 run beside its sign-off runs. Flat timing and scan
+# shift on the final netlists read the parasitics and netlists of those runs, so they run last.
+# Each step prints one line, and the target fails when any of them does.
+SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb atsugi_fmc_m1 atsugi_fmc_revb_m1
 SIGNOFF_JOBS := 8
 # The run renews runs/signoff.csv, whose figures the record check compares.
 SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
 	check-slvt-final check-rate-loop compare-pins
-SIGNOFF_LATE_CHECKS := check-flat-timing-revb
+ECO_CHECKS := check-eco-terms-m1 check-eco-nets-m1 check-eco-tables-m1 check-masks-m1 check-floorplan-m1 check-slvt-m1 \
+	check-four-state-m1 check-reset-start-m1 compare-pins-m1
+SIGNOFF_LATE_CHECKS := check-flat-timing-revb check-scan-shift-m1 check-flat-timing-m1 check-flat-timing-revb-m1
 
 signoff_level = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
 	> build/signoff/$1_full.log 2>&1; \
@@ -251,33 +254,41 @@ signoff_level = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	echo "$1: $${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_levels.txt; \
 	test "$$verdict" = "SIGNOFF PASS"
 
+# $(call own_checks,CHECKS): one line a check
+own_checks = for check in $1; do \
+		if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+			echo "$$check: pass"; \
+		else \
+			echo "$$check: FAIL ($(CHECKS_DIR)/$$check.log)"; \
+		fi; \
+	done
+
+# Metal revision 1 is laid out on the final databases of both revisions, and its checks run beside
+# its own sign-off runs.
 signoff:
 	$(MAKE) gds-slice abstract-slice gds-top
 	$(MAKE) revb
+	$(MAKE) eco-m1-sources synth-m1
+	$(MAKE) eco-m1
 	@mkdir -p build/signoff $(CHECKS_DIR); \
-	rm -f $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
+	rm -f $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt $(CHECKS_DIR)/eco_checks.txt; \
 	status=0; \
-	for level in $(filter-out atsugi_fmc_revb,$(SIGNOFF_LEVELS)); do \
+	for level in fmc_slice atsugi_fmc; do \
 		$(call signoff_level,$${level}) || status=1; \
 	done; \
-	( for check in $(SIGNOFF_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
-			echo "$$check: pass"; \
-		else \
-			echo "$$check: FAIL ($(CHECKS_DIR)/$$check.log)"; \
-		fi; \
-	done > $(CHECKS_DIR)/signoff_checks.txt ) & checks=$$!; \
+	( $(call own_checks,$(SIGNOFF_CHECKS)) > $(CHECKS_DIR)/signoff_checks.txt ) & checks=$$!; \
 	$(call signoff_level,atsugi_fmc_revb) || status=1; \
 	wait $$checks || status=1; \
-	for check in $(SIGNOFF_LATE_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
-			echo "$$check: pass"; \
-		else \
-			echo "$$check: FAIL ($(CHECKS_DIR)/$$check.log)"; \
-		fi; \
-	done >> $(CHECKS_DIR)/signoff_checks.txt; \
+	( $(call own_checks,$(ECO_CHECKS)) > $(CHECKS_DIR)/eco_checks.txt ) & checks=$$!; \
+	for level in atsugi_fmc_m1 atsugi_fmc_revb_m1; do \
+		$(call signoff_level,$${level}) || status=1; \
+	done; \
+	wait $$checks || status=1; \
+	$(call own_checks,$(SIGNOFF_LATE_CHECKS)) >> $(CHECKS_DIR)/signoff_checks.txt; \
+	cat $(CHECKS_DIR)/eco_checks.txt >> $(CHECKS_DIR)/signoff_checks.txt; \
 	cat $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
-	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS) $(SIGNOFF_LATE_CHECKS)) || status=1; \
+	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(SIGNOFF_LATE_CHECKS)) \
+		|| status=1; \
 	exit $$status
 
 # Floorplan and threshold-voltage rules on the final layouts. Revision A's outline is judged with
@@ -312,3 +323,5 @@ clean:
 	rm -rf build/synth build/pnr build/equivalence $(SIGNOFF_OUT)
 
 include mk/revision_b.mk mk/handoff.mk
+include mk/eco.mk
+include mk/eco_layout.mk mk/eco_checks.mk
