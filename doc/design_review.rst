@@ -171,3 +171,52 @@ counts by class are in the record of r3.
 
 R12 was judged in r3: the port registers of every edge sit within 20 ps of the mean arrival at
 every corner, and every port budget passes in both modes.
+
+Metal revision 1
+----------------
+
+The work order for metal revision 1 (``STATUS[5]`` and ``REVISION`` as a metal-only ECO of both
+revisions) was reviewed against the requirements and release 1.1 before the work began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read-data cone synthesized again from the patched RTL needs cell types that no top
+       spare has, and tens of gates a bit.
+     - serious
+     - A gate-level patch on the existing nets, from the spare types only, proved by
+       equivalence.
+     - The spare-use tables, and equiv and rtl on revision A in run e4. Not yet run on
+       revision B.
+   * - E2
+     - A released tie net that is held keeps its wire on the spare's input, a short against the
+       new net. Rerouted, it breaks a goal that counts only the patch's nets.
+     - serious
+     - The tie nets of the groups used are routed again and counted in the goal.
+     - ``scripts/check_eco_nets`` on both revisions and routing on revision A (runs e1 and e4).
+       LVS not yet run.
+   * - E3
+     - A start hash taken from a rebuild on the ECO's own host cannot show that the base is what
+       was released.
+     - moderate
+     - The reference is the SHA-256 of r9's signed-off GDS, with its source stated.
+     - ``eco/m1/base.sha256`` and ``runs/e1_metal_revision_1.rst``.
+   * - E4
+     - Setting the flag the cycle after the response puts it one cycle ahead of ``AXI_ERRORS``,
+       and a bench cannot place a same-cycle case without the write's cycle at the ports.
+     - moderate
+     - The flag sets with the count, and *Atsugi-FMC interface*, section Register write timing,
+       gives the write's cycle with its margin.
+     - The swept bench case. Not yet run.
+   * - E5
+     - ``design`` and ``bench`` of both ECO configurations would run the same RTL and bench
+       twice in CI.
+     - minor
+     - Revision B's ECO runs only ``lock`` in CI.
+     - The measured CI time. Not yet done.

@@ -448,6 +448,30 @@ data pin is tied low. A fix connects D to its logic and adds loads to QN, and ke
 connection to the next scan input, so that the chain, the tree and the port registers' clock
 arrival stay as they are.
 
+Metal revision 1
+----------------
+
+Metal revision 1 adds ``STATUS[5]`` and ``REVISION`` (*Atsugi-FMC interface*, section Register
+map) in metal alone, on 13 spares of groups 16 to 20 above the register block, the same in both
+revisions (``eco/m1/atsugi_fmc_spare_use.txt``). ``make eco-m1`` writes the ECO layouts from the
+final databases of 1.1 into ``build/pnr/atsugi_fmc_m1/`` and ``build/pnr/atsugi_fmc_revb_m1/``.
+
+* The flag is the spare flop ``spare_g18_sdfh_1``. It keeps its clock leaf, its scan enable and
+  its place in its scan chain, and its QN still drives the next scan input, so the chain shifts
+  through it as in 1.1. In shift mode the flop shifts like every other register.
+* Its reset comes through its D logic, as for the other registers of the block with a
+  synchronous reset: ``D = run & (response_error | flag & ~(STATUS write with bit 5))``, where
+  ``run`` is the core reset after its synchronizer (``u_core_reset``), so the flag clears on
+  the first clock edge of ``rst_n`` and stays clear while it is asserted.
+* ``core_rdata[5]`` and ``core_rdata[0]`` each take one more term into their D net, through an
+  AO21 spare between the old driver and the register.
+* Only the nets that the patch connects and the tie nets of the five groups are routed again,
+  with every other net held, so all cells, the clock tree, the supply grid, the pins and every
+  other wire are those of 1.1.
+
+The mask list of each revision, the layers whose shapes change, is written by
+``make check-masks-m1``. It has not yet been run on the final ECO layouts.
+
 Hand-off views
 --------------
 

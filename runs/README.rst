@@ -389,3 +389,13 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 3,893.9
      - ``r8_release.rst``
+   * - e1 to e4
+     - ``atsugi_fmc_m1``, ``atsugi_fmc_revb_m1``
+     - metal-only ECO on 1.1's routed databases, partial sign-off of revision A
+     - +2.9 (e1)
+     - 0
+     - +6.2 (e1)
+     - 0
+     - 0
+     - unchanged
+     - ``e1_metal_revision_1.rst``

@@ -14,18 +14,32 @@ All three levels pass a whole sign-off run (SIGNOFF PASS): the slice `fmc_slice`
 revision A as an ECO. Every check of the project's own passes as well, and `signoff/pending` is
 empty.
 
-Release 1.1 is commit `d81823d`, tagged `v1.1`. Its figures are from run r8, one `make signoff`
-run on a clean checkout of that commit with an empty build folder, which rebuilds all three
-layouts to GDS, runs the sign-off command whole on each and then the project's own checks. Run
-r9 repeated r8 on a new host, and every recorded figure came out equal. After r9, `signoff run
---release` passed on that checkout on every level: `fmc_slice` (29 passed, 17 of 17 recorded
-figures compared), `atsugi_fmc` (30 passed, 18 of 18) and `atsugi_fmc_revb` (31 passed, 18 of
-18) (`runs/r8_release.rst`). Run names refer to `runs/`.
+## Releases
 
-Against release 1.0 (`bb6c246`, tag `v1.0`, `runs/r6_release.rst`), 1.1 adds spare cells to the
-slice and the top for fixes in metal alone, delivers SDC files that read without the sign-off
-port helper and are read back by `make handoff`, and keeps port buffers and the scan and test
-enable trees through repair. RTL, constraints and limits are unchanged.
+| Version | Commit | Record |
+|---|---|---|
+| 1.0 | `bb6c246` | `runs/r6_release.rst` |
+| 1.1 | `d81823d` | `runs/r8_release.rst` |
+
+The repository holds no release tag, so a release is named by its commit.
+
+Release 1.1's figures are from run r8, one `make signoff` run on a clean checkout of `d81823d`
+with an empty build folder, which rebuilds all three layouts to GDS, runs the sign-off command
+whole on each and then the project's own checks. Run r9 repeated r8 on a new host, and every
+recorded figure came out equal. After r9, `signoff run --release` passed on that checkout on
+every level: `fmc_slice` (29 passed, 17 of 17 recorded figures compared), `atsugi_fmc` (30
+passed, 18 of 18) and `atsugi_fmc_revb` (31 passed, 18 of 18). Run names refer to `runs/`.
+
+Against release 1.0, 1.1 adds spare cells to the slice and the top for fixes in metal alone,
+delivers SDC files that read without the sign-off port helper and are read back by
+`make handoff`, and keeps port buffers and the scan and test enable trees through repair. RTL,
+constraints and limits are unchanged.
+
+Metal revision 1, the planned release 1.2, adds an AXI error flag (`STATUS[5]`) and a revision
+register (`REVISION`, 0x029) to the top in metal alone, on 1.1's spares, in both revisions. Its
+sources are patches in `eco/m1/`, applied to copies in the build folder, so that `rtl/`,
+`model/` and `tb/` stay 1.1's. Its layout stage (`make eco-m1`) and sign-off configurations
+exist, but it is not signed off yet (`runs/e1_metal_revision_1.rst`).
 
 The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
 its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
@@ -67,7 +81,8 @@ figures of 1.0 are in `runs/r6_release.rst`, and the cost of the spares against 
 | `model/` | Bit-exact reference model in Python and the generator of `tests/cases/` |
 | `tb/` | Self-checking testbench (`atsugi_fmc_tb`, twelve runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Layout stages: floorplan, grid, scan, placement, views, revision B |
+| `flow/` | Layout stages: floorplan, grid, scan, placement, views, revision B, the metal-only ECO |
+| `eco/` | Metal revision 1: source patches, the gate-level patch, its spare-use tables and the base GDS hashes |
 | `mk/` | Make targets of revision B and the hand-off views |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items (`pending`) |
@@ -108,7 +123,10 @@ layouts of both revisions, the rate-loop bound and the pin comparison of the two
 and after revision B's sign-off, flat timing across revision B's hierarchy. It prints one line
 per level and per check and ends non-zero on any failure. It took 67 minutes on 15 cores
 in r8 (68 in r6) and 133 in r9 on a slower host, the own checks running beside revision B's
-sign-off.
+sign-off. Since metal revision 1 it also lays out both ECO levels (`make eco-m1`), signs them
+off after revision B, with their own checks beside them (the patch's terms, the nets routed
+again, the mask comparison, the spares used, SLVT, four-state, reset start and the pin
+comparison) and scan shift and flat timing last. That longer run has not been made yet.
 Only SIGNOFF PASS from the `signoff` command counts as signed off. After it, `make handoff`
 writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and of the
 slice into `build/handoff/`. The SDC files stand alone, with each port delay counted from a named
@@ -117,6 +135,12 @@ session with the delivered views (doc/integration.rst, section Hand-off views). 
 lists its level's spare cells.
 
 ## Open items
+
+- **Metal revision 1 is not signed off.** `make signoff` now also lays out and signs off
+  `atsugi_fmc_m1` and `atsugi_fmc_revb_m1`, but no such run has been made. Revision A's ECO
+  passes equivalence, `rtl`, `frozen`, structure, crossings and routing in partial runs; its
+  testbench, mask comparison, spare-use check and hand-off views are not finished
+  (`runs/e1_metal_revision_1.rst`).
 
 `signoff/pending` is empty: no sign-off item and no own check is open.
 
