@@ -69,6 +69,19 @@ Checks
      - The top's DEF and ``flow/atsugi_fmc.mk``
      - Both aspects lie within 6% of 2.5:1. Revision B's outline is revision A's less
        ``NORTH_RESERVE`` of the height, or comes from its own DEF (``--revision-b``).
+   * - ``check-masks-m1``
+     - The GDS of each revision in 1.1 and after metal revision 1, and the kit's KLayout layer
+       properties and technology, read at run time for the layer names
+     - At least one layer changes, and every layer below the lowest metal or via that changes
+       is identical to 1.1's. The stack runs from the front-end layers through M1, V1, M2 and
+       so on to M9 and V9. Labels and pins count with their metal. The mask list of each
+       revision is written to ``build/pnr/LEVEL_m1/masks.txt``.
+   * - ``check-floorplan-m1``
+     - The final DEF of each ECO layout, revision A's spare plan, the revision's spare-use table
+       in ``eco/m1/`` and the dont_touch list read from the ECO database
+     - The floorplan rules of the top pass. Every listed spare is a placed spare of the plan with
+       the listed type, and is connected whatever its pins reach. Every other spare is still
+       tied and open, and a spare flop that is not listed drives only its scan chain.
 
 ``make signoff`` also runs the floorplan rules (``scripts/check_floorplan``), the spare rules
 among them, and the SLVT share (``scripts/check_slvt``) on the final DEF of each level. The
@@ -80,6 +93,72 @@ outline read from its DEF. Revision B is judged with ``--is-revision-b``: the ru
 in revision A for the ceded strip (``aspect_revision_b`` and ``macros_lower``) are printed as not
 judged, and every other rule of the top applies. That no shape lies in the strip is checked by
 revision B's own stage (``flow/revb_ceded_strip.tcl``).
+
+Metal revision 1
+----------------
+
+The mask comparison first compares both files cell by cell, with cells matched by name. A layer
+is then compared flat, as the XOR of both flattened tops in deep mode, only when it differs in
+some cell, lies under an instance that one file lacks, or has shapes in one file alone. Every
+other layer is identical in the flattened tops. A label renamed in place moves no shape, so it
+is counted from the cell comparison. The flat comparison runs four processes of one thread. A
+top with no change passes unless ``--expect-change`` is given, which ``check-masks-m1`` does.
+
+The spare check takes the spare-use table with ``--spare-use``. It prints each used spare with
+its function and the nets on its pins. The ECO stage writes no dont_touch list, so
+``check-floorplan-m1`` reads one from each ECO database first. Used gates keep their dont_touch,
+which ``spare_dont_touch`` requires of every spare gate. In revision B every register carries
+dont_touch, and so do its spare flops, which the rule accepts there.
+
+Both checks pass on the ECO layouts of both revisions. The 13 listed spares are connected, and
+every other spare is tied and open. V1 to M7 change, and every layer below V1 is that of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes differing, revision A
+     - Revision B
+   * - V1
+     - 123
+     - 91
+   * - M2
+     - 471
+     - 349
+   * - V2
+     - 193
+     - 180
+   * - M3
+     - 497
+     - 480
+   * - V3
+     - 139
+     - 135
+   * - M4
+     - 342
+     - 373
+   * - V4
+     - 92
+     - 112
+   * - M5
+     - 257
+     - 286
+   * - V5
+     - 47
+     - 46
+   * - M6
+     - 114
+     - 90
+   * - V6
+     - 29
+     - 14
+   * - M7
+     - 44
+     - 21
+
+The other 35 of the 47 layers have no difference, M1, its pins and every label among them. A
+revision takes about 140 s, in which 13 layers are compared flat, and revision A's top against
+itself takes 25 s. The floorplan check takes about 30 s a revision.
 
 Reset from a random start
 -------------------------
@@ -217,3 +296,29 @@ Seen to fail
    * - Floorplan of revision B
      - ``--is-revision-b`` together with ``--revision-b``
      - Exit 2 (``scripts/test_checks``)
+   * - Masks
+     - Revision A's 1.1 GDS with one ``NAND2x1`` instance of the top moved by one site
+       (0.054 um)
+     - Exit 1: 14 layers below M1 differ, from ``well`` to ``BOUNDARY``, and M1 with its pins
+   * - Masks
+     - A fixture top with one inverter moved, and one with a layer that the layer map lacks,
+       two empty tops, a missing file and a file that is not GDS (``scripts/test_checks``)
+     - Exit 1 on the moved inverter, exit 2 on the others
+   * - Masks
+     - Two identical fixture tops with ``--expect-change`` (``scripts/test_checks``)
+     - Exit 1: no layer changed
+   * - Spare use
+     - Revision A's ECO DEF without the table, and with the table less ``spare_g20_inv_0``
+     - Exit 1 on ``spare_inputs_tied`` and ``spare_outputs_open`` (27 inputs and 14 outputs
+       without the table, 1 and 1 with the shorter one)
+   * - Spare use
+     - Revision A's table with ``spare_g00_inv_0`` added, which the patch does not use
+     - Exit 1 on ``spare_use_connected``
+   * - Spare use
+     - A fixture slice with a connected spare gate or flop not listed, a listed spare that is
+       unused, one of another type, and a listed register (``scripts/test_checks``)
+     - Exit 1
+   * - Nets of the ECO
+     - A fixture ECO with a net rerouted that the list lacks, a listed net unchanged, or a cell
+       moved by 2 um (``scripts/test_checks``)
+     - Exit 1

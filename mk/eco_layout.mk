@@ -58,12 +58,18 @@ check-eco-terms-m1:
 	$(foreach level,$(ECO_LEVELS),eco/m1/find_terms.py build/pnr/$(level)/8_final.v --check $(ECO_PATCH) &&) true
 
 # The spares that the patch uses are listed and accepted, and every other spare must still be
-# tied and open.
+# tied and open. The ECO stage writes no dont_touch list, so each one is read from the ECO
+# database as it stands, and no layout is built for the check.
 check-floorplan-m1:
+	$(foreach level,$(ECO_LEVELS),test -f build/pnr/$(level)_m1/8_final.odb || { echo "missing input build/pnr/$(level)_m1/8_final.odb"; exit 1; }; \
+		mkdir -p $(CHECKS_DIR)/$(level)_m1; \
+		DATABASE=$(CURDIR)/build/pnr/$(level)_m1/8_final.odb DONT_TOUCH=$(CURDIR)/$(CHECKS_DIR)/$(level)_m1/8_final.dont_touch \
+			$(call layout,scripts/write_dont_touch.tcl,$(CHECKS_DIR)/$(level)_m1/dont_touch.log) \
+			|| { tail -5 $(CHECKS_DIR)/$(level)_m1/dont_touch.log; exit 1; };)
 	scripts/check_floorplan top build/pnr/atsugi_fmc_m1/8_final.def --spares build/pnr/atsugi_fmc/spares.txt \
-		--spare-use eco/m1/atsugi_fmc_spare_use.txt
+		--spare-use eco/m1/atsugi_fmc_spare_use.txt --dont-touch $(CHECKS_DIR)/atsugi_fmc_m1/8_final.dont_touch
 	scripts/check_floorplan top build/pnr/atsugi_fmc_revb_m1/8_final.def --is-revision-b --spares build/pnr/atsugi_fmc/spares.txt \
-		--spare-use eco/m1/atsugi_fmc_revb_spare_use.txt
+		--spare-use eco/m1/atsugi_fmc_revb_spare_use.txt --dont-touch $(CHECKS_DIR)/atsugi_fmc_revb_m1/8_final.dont_touch
 
 check-slvt-m1:
 	$(foreach level,$(ECO_LEVELS),scripts/check_slvt build/pnr/$(level)_m1/8_final.def &&) true
