@@ -25,5 +25,9 @@ foreach option $hidden {
 # At the top the cells are smaller than a pixel, so their density is drawn instead.
 if {$::env(IMAGE_DENSITY)} {
     lappend options -display_option [list "Heat Maps/Placement Density" true]
+} elseif {!$::env(IMAGE_WIRES)} {
+    # The viewer leaves out cells under about a pixel high, and a slice row of 0.27 um is 0.9
+    # pixel at 360 pixels, so the detailed view is turned on to draw every cell.
+    lappend options -display_option [list "Misc/Detailed view" true]
 }
 save_image {*}$options -width $::env(IMAGE_WIDTH) $::env(IMAGE)
