@@ -470,7 +470,8 @@ final databases of 1.1 into ``build/pnr/atsugi_fmc_m1/`` and ``build/pnr/atsugi_
   other wire are those of 1.1.
 
 The mask list of each revision, the layers whose shapes change, is written by
-``make check-masks-m1``. It has not yet been run on the final ECO layouts.
+``make check-masks-m1``. In both revisions V1 to M7 change, and every layer below V1 is that of
+1.1 (*Own checks*, section Metal revision 1).
 
 Hand-off views
 --------------

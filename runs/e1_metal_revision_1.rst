@@ -135,7 +135,15 @@ Not run
 
 - A whole sign-off run of ``atsugi_fmc_m1`` or ``atsugi_fmc_revb_m1``, and ``--release`` on
   either. Revision B's ECO was judged only by ``scripts/check_eco_nets``.
-- The project's own checks on the ECO layouts: the mask comparison, the spare check with the
-  spare-use table, scan shift, four-state, reset start, flat timing and the pin comparison.
+- The project's own checks on the ECO layouts other than these two: scan shift, four-state,
+  reset start, flat timing and the pin comparison. The mask comparison
+  (``make check-masks-m1``) passes on both revisions: V1 to M7 change (for example 471 shapes on
+  M2 and 44 on M7 in revision A), and every layer below V1, M1 included, is 1.1's. It fails on a
+  copy of revision A's 1.1 GDS with one NAND2 moved by a site (14 front-end layers and M1
+  differ). The spare check with the spare-use tables (``make check-floorplan-m1``) passes on
+  both revisions, 13 of 13 listed spares used and no other spare connected.
+- In revision B the patch reads ``~response_error`` from ``net11188``, behind the hold cell
+  ``hold11300``, because the term search follows HB cells as buffers. It is the same signal,
+  but a slow copy, and its timing has not been judged.
 - The testbench of metal revision 1 on the patched RTL, and its mutants.
 - ``make handoff`` of the ECO views, and a ``make signoff`` of release 1.2 from a clean checkout.

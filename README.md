@@ -138,9 +138,9 @@ lists its level's spare cells.
 
 - **Metal revision 1 is not signed off.** `make signoff` now also lays out and signs off
   `atsugi_fmc_m1` and `atsugi_fmc_revb_m1`, but no such run has been made. Revision A's ECO
-  passes equivalence, `rtl`, `frozen`, structure, crossings and routing in partial runs; its
-  testbench, mask comparison, spare-use check and hand-off views are not finished
-  (`runs/e1_metal_revision_1.rst`).
+  passes equivalence, `rtl`, `frozen`, structure, crossings and routing in partial runs, and
+  both revisions pass the mask comparison and the spare-use check (doc/checks.rst). The
+  testbench and the hand-off views are not finished (`runs/e1_metal_revision_1.rst`).
 
 `signoff/pending` is empty: no sign-off item and no own check is open.
 
