@@ -218,15 +218,20 @@ ci:
 
 ci-checks:
 	python3 -m pytest -q model
+	$(MAKE) eco-m1-model-tests
 	scripts/test_checks
 	scripts/check_floorplan slice build/pnr/fmc_slice/4_place.def --spares build/pnr/fmc_slice/spares.txt
 	scripts/check_floorplan top build/pnr/atsugi_fmc/4_place.def --spares build/pnr/atsugi_fmc/spares.txt
 	scripts/check_slvt build/pnr/fmc_slice/4_place.def
 	scripts/check_slvt build/pnr/atsugi_fmc/4_place.def
 
-ci-signoff:
+# Metal revision 1 of both revisions has one RTL and one bench, the patched copies, so CI runs
+# design, bench and mutants on revision A's ECO configuration alone and lock on both.
+ci-signoff: eco-m1-sources
 	signoff run signoff/fmc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/fmc_slice
 	signoff run signoff/atsugi_fmc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc
+	signoff run signoff/atsugi_fmc_m1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc_m1
+	signoff run signoff/atsugi_fmc_revb_m1.toml --only lock --out $(SIGNOFF_OUT)/atsugi_fmc_revb_m1
 	signoff run signoff/fmc_slice.toml --early build/pnr/fmc_slice/4_place.def --out $(SIGNOFF_OUT)/fmc_slice_early
 	signoff run signoff/atsugi_fmc.toml --early build/pnr/atsugi_fmc/4_place.def --out $(SIGNOFF_OUT)/atsugi_fmc_early
 
