@@ -226,12 +226,14 @@ ci-checks:
 	scripts/check_slvt build/pnr/atsugi_fmc/4_place.def
 
 # Metal revision 1 of both revisions has one RTL and one bench, the patched copies, so CI runs
-# design, bench and mutants on revision A's ECO configuration alone and lock on both.
+# bench and mutants on revision A's ECO configuration alone and lock on both. A run where lock
+# finds no locked limits to compare judges nothing and fails, so revision B's run adds the
+# design check, which takes seconds.
 ci-signoff: eco-m1-sources
 	signoff run signoff/fmc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/fmc_slice
 	signoff run signoff/atsugi_fmc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc
 	signoff run signoff/atsugi_fmc_m1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc_m1
-	signoff run signoff/atsugi_fmc_revb_m1.toml --only lock --out $(SIGNOFF_OUT)/atsugi_fmc_revb_m1
+	signoff run signoff/atsugi_fmc_revb_m1.toml --only lock,design --out $(SIGNOFF_OUT)/atsugi_fmc_revb_m1
 	signoff run signoff/fmc_slice.toml --early build/pnr/fmc_slice/4_place.def --out $(SIGNOFF_OUT)/fmc_slice_early
 	signoff run signoff/atsugi_fmc.toml --early build/pnr/atsugi_fmc/4_place.def --out $(SIGNOFF_OUT)/atsugi_fmc_early
 
