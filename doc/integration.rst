@@ -476,10 +476,14 @@ The mask list of each revision, the layers whose shapes change, is written by
 Hand-off views
 --------------
 
-``make handoff`` writes, for each revision and for the slice, the GDS, the LEF abstract, Liberty
-at SS, TT and FF, the final netlist, SPEF at each corner and the SDC of both modes into
-``build/handoff/``. Each Liberty view is written in a session with its corner alone loaded, from
-the SDC without the driving cell.
+``make handoff`` writes, for each revision, for metal revision 1 of each and for the slice, the
+GDS, the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF at each corner and the
+SDC of both modes into ``build/handoff/`` (folders ``fmc_slice``, ``atsugi_fmc``,
+``atsugi_fmc_revb``, ``atsugi_fmc_m1`` and ``atsugi_fmc_revb_m1``). Each Liberty view is
+written in a session with its corner alone loaded, from the SDC without the driving cell. The
+two metal revision 1 folders also hold the patch's spare-use table
+(``atsugi_fmc_spare_use.txt``, as the ECO stage wrote it) and the mask list against 1.1's GDS
+(``atsugi_fmc_masks.txt``, as the mask comparison wrote it).
 
 The SDC of each mode is written from the level's constraints in a session of the routed
 database with the run's parasitics at all three corners, with the reference registers named
@@ -490,7 +494,8 @@ line that is not one SDC command with literal values. The two resets of the top,
 no input delay in ``func`` by design, are the only ports allowed to lack one.
 ``make LEVEL=atsugi_fmc handoff-check-bad-inputs`` shows the read-back stopping on three spoiled
 copies of the slice's ``func`` SDC. SHA256SUMS is written only after every read-back has passed,
-and it lists the 33 views, the three clock arrival reports and the three spare lists.
+and it lists the 55 views, the five clock arrival reports, the five spare lists, and the two
+spare-use tables and mask lists.
 
 Status
 ------
