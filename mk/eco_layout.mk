@@ -1,4 +1,4 @@
-.PHONY: eco-m1 eco-m1-layout check-eco-nets-m1 check-eco-tables-m1 check-eco-terms-m1 check-floorplan-m1 check-slvt-m1 \
+.PHONY: eco-m1 eco-paths-m1 eco-m1-layout check-eco-nets-m1 check-eco-tables-m1 check-eco-terms-m1 check-floorplan-m1 check-slvt-m1 \
 	check-four-state-m1 check-reset-start-m1 compare-pins-m1 check-scan-shift-m1 check-flat-timing-m1 check-flat-timing-revb-m1
 
 # METAL REVISION 1
@@ -101,3 +101,12 @@ check-flat-timing-revb-m1:
 	scripts/check_flat_timing --top-netlist $(call final_netlist,atsugi_fmc_revb_m1) --slice-netlist $(call final_netlist,fmc_slice) \
 		--parasitics $(call final_parasitics,atsugi_fmc_revb_m1) $(call final_parasitics,fmc_slice) \
 		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final_revb_m1 --timer '$(CHECK_TIMER)'
+
+# PATHS THROUGH THE PATCH
+# Worst setup and hold slack into the endpoints that the patch reaches, and into revision A's
+# worst path of 1.1, at every corner of the func mode, in 1.1's whole sign-off run and the ECO's,
+# so make signoff comes first.
+eco-paths-m1:
+	@for level in atsugi_fmc atsugi_fmc_revb; do \
+		scripts/eco_path_table build/signoff/$${level}_full build/signoff/$${level}_m1_full || exit 1; \
+	done
