@@ -471,7 +471,55 @@ final databases of 1.1 into ``build/pnr/atsugi_fmc_m1/`` and ``build/pnr/atsugi_
 
 The mask list of each revision, the layers whose shapes change, is written by
 ``make check-masks-m1``. In both revisions V1 to M7 change, and every layer below V1 is that of
-1.1 (*Own checks*, section Metal revision 1).
+1.1, M1 included (*Own checks*, section Metal revision 1). V7, M8, V8 and M9, the upper
+supply grid, are unchanged as well. The counts are shapes that differ between the two GDS
+files, from the mask comparison of the ECO layouts whose SHA-256 the release record gives:
+
+.. list-table:: Mask list of metal revision 1 (layers whose shapes change)
+   :header-rows: 1
+
+   * - Layer
+     - Revision A
+     - Revision B
+   * - V1
+     - 123
+     - 91
+   * - M2
+     - 471
+     - 349
+   * - V2
+     - 193
+     - 180
+   * - M3
+     - 497
+     - 480
+   * - V3
+     - 139
+     - 135
+   * - M4
+     - 342
+     - 373
+   * - V4
+     - 92
+     - 112
+   * - M5
+     - 257
+     - 286
+   * - V5
+     - 47
+     - 46
+   * - M6
+     - 114
+     - 90
+   * - V6
+     - 29
+     - 14
+   * - M7
+     - 44
+     - 21
+
+So 12 masks change in each revision (six metal and six via layers), and the base layers, M1
+and everything above M7 are reused.
 
 Hand-off views
 --------------
