@@ -192,31 +192,34 @@ revisions) was reviewed against the requirements and release 1.1 before the work
      - serious
      - A gate-level patch on the existing nets, from the spare types only, proved by
        equivalence.
-     - The spare-use tables, and equiv and rtl on revision A in run e4. Not yet run on
-       revision B.
+     - The spare-use tables, and equiv and rtl in the whole sign-off runs of both ECO levels
+       in run r10.
    * - E2
      - A released tie net that is held keeps its wire on the spare's input, a short against the
        new net. Rerouted, it breaks a goal that counts only the patch's nets.
      - serious
      - The tie nets of the groups used are routed again and counted in the goal.
-     - ``scripts/check_eco_nets`` on both revisions and routing on revision A (runs e1 and e4).
-       LVS not yet run.
+     - ``scripts/check_eco_nets``, and routing, lvs and goals (``nets_rerouted`` 32) in the
+       whole sign-off runs of both ECO levels in run r10.
    * - E3
      - A start hash taken from a rebuild on the ECO's own host cannot show that the base is what
        was released.
      - moderate
      - The reference is the SHA-256 of r9's signed-off GDS, with its source stated.
-     - ``eco/m1/base.sha256`` and ``runs/e1_metal_revision_1.rst``.
+     - ``eco/m1/base.sha256``, ``runs/e1_metal_revision_1.rst``, and the SHA-256 of every
+       level's GDS in ``runs/r10_release.rst``.
    * - E4
      - Setting the flag the cycle after the response puts it one cycle ahead of ``AXI_ERRORS``,
        and a bench cannot place a same-cycle case without the write's cycle at the ports.
      - moderate
      - The flag sets with the count, and *Atsugi-FMC interface*, section Register write timing,
        gives the write's cycle with its margin.
-     - The swept bench case. Not yet run.
+     - The swept bench case inside ``backpressure +seed=3``, in bench and mutants of
+       ``atsugi_fmc_m1`` in r10 and in every CI run.
    * - E5
      - ``design`` and ``bench`` of both ECO configurations would run the same RTL and bench
        twice in CI.
      - minor
-     - Revision B's ECO runs only ``lock`` in CI.
-     - The measured CI time. Not yet done.
+     - Revision B's ECO runs ``lock`` in CI, with ``design`` beside it (10 s), since a run
+       whose only check finds no locked limits judges nothing and fails.
+     - The measured CI time in the README.

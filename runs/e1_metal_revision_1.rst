@@ -4,7 +4,8 @@ Metal revision 1, first ECO runs (e1 to e4)
 Metal revision 1 adds ``STATUS[5]`` (AXI error seen) and ``REVISION`` to the top's register
 block as a metal-only ECO of both revisions, on the spares of release 1.1. These runs built the
 ECO stage (``make eco-m1``) on the 1.1 layouts and judged it with parts of the sign-off command.
-No whole sign-off run of either ECO level has been made yet, and release 1.2 is not recorded.
+The whole sign-off runs and release 1.2 that followed are recorded in ``r10_release.rst``. The
+last section says what was still open when e4 ended.
 
 Base of the ECO
 ---------------
@@ -76,6 +77,12 @@ Runs
        ``cells_resized`` and ``cells_moved`` 0, every ``keep`` item 0 changes). goals failed only
        because the committed ``nets_rerouted`` goal still said 30. The goal and table were
        written again (32).
+   * - e5
+     - Whole sign-off of ``atsugi_fmc_m1`` in the development build at ``cae4140``, 51 minutes
+     - 30 passed. Only ``record`` failed, because ``runs/signoff.csv`` had no row for the level
+       yet, which ``make signoff`` writes with ``--record``. Setup +2.9 ps at SS, hold +4.4 ps at
+       TT, every ``[frozen]`` goal met (cells 0, ``nets_rerouted`` 32), DRC, LVS and IR drop as
+       1.1. The figures are those of r10 (``r10_release.rst``), which rebuilt the same GDS.
 
 Timing of the patch
 -------------------
@@ -130,8 +137,8 @@ not traced.
 The ECO changes no cell, so the path keeps its cells. Its slack in the ECO was read only in e1
 (+2.9 ps against +2.6 ps in 1.1).
 
-Not run
--------
+Not run at the end of e4
+------------------------
 
 - A whole sign-off run of ``atsugi_fmc_m1`` or ``atsugi_fmc_revb_m1``, and ``--release`` on
   either. Revision B's ECO was judged only by ``scripts/check_eco_nets``.
