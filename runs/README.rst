@@ -399,3 +399,33 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - unchanged
      - ``e1_metal_revision_1.rst``
+   * - e5
+     - ``atsugi_fmc_m1``
+     - whole sign-off in the development build (``cae4140``)
+     - +2.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - unchanged
+     - ``e1_metal_revision_1.rst``
+   * - r10
+     - ``atsugi_fmc_m1``
+     - ``make signoff`` on ``a988208`` (release 1.2), the base levels as r8
+     - +2.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,878.8 (unchanged)
+     - ``r10_release.rst``
+   * - r10
+     - ``atsugi_fmc_revb_m1``
+     - ``make signoff`` on ``a988208`` (release 1.2), the base levels as r8
+     - +12.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,893.9 (unchanged)
+     - ``r10_release.rst``

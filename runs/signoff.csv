@@ -15,6 +15,22 @@ atsugi_fmc,setup_slack_ns,0.002642
 atsugi_fmc,synth_cells,16368
 atsugi_fmc,timed_endpoints,24562
 atsugi_fmc,wire_length_um,281529
+atsugi_fmc_m1,bench_act_bytes_per_cycle,32
+atsugi_fmc_m1,bench_axi_bytes_per_cycle,16
+atsugi_fmc_m1,bench_cycles,9822
+atsugi_fmc_m1,cell_area_um2,3878.79
+atsugi_fmc_m1,core_area_um2,80386
+atsugi_fmc_m1,die_area_um2,81732.9
+atsugi_fmc_m1,excepted_endpoints,174
+atsugi_fmc_m1,exceptions,10
+atsugi_fmc_m1,hold_slack_ns,0.004355
+atsugi_fmc_m1,max_delays_ns,0.9375
+atsugi_fmc_m1,period_ns,0.9375
+atsugi_fmc_m1,power_mw,173.23
+atsugi_fmc_m1,setup_slack_ns,0.002903
+atsugi_fmc_m1,synth_cells,16467
+atsugi_fmc_m1,timed_endpoints,24564
+atsugi_fmc_m1,wire_length_um,281980
 atsugi_fmc_revb,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb,bench_cycles,9822
@@ -31,6 +47,22 @@ atsugi_fmc_revb,setup_slack_ns,0.012967
 atsugi_fmc_revb,synth_cells,16368
 atsugi_fmc_revb,timed_endpoints,24562
 atsugi_fmc_revb,wire_length_um,281993
+atsugi_fmc_revb_m1,bench_act_bytes_per_cycle,32
+atsugi_fmc_revb_m1,bench_axi_bytes_per_cycle,16
+atsugi_fmc_revb_m1,bench_cycles,9822
+atsugi_fmc_revb_m1,cell_area_um2,3893.9
+atsugi_fmc_revb_m1,core_area_um2,72229.1
+atsugi_fmc_revb_m1,die_area_um2,73559.6
+atsugi_fmc_revb_m1,excepted_endpoints,174
+atsugi_fmc_revb_m1,exceptions,10
+atsugi_fmc_revb_m1,hold_slack_ns,0.008884
+atsugi_fmc_revb_m1,max_delays_ns,0.9375
+atsugi_fmc_revb_m1,period_ns,0.9375
+atsugi_fmc_revb_m1,power_mw,173.233
+atsugi_fmc_revb_m1,setup_slack_ns,0.012933
+atsugi_fmc_revb_m1,synth_cells,16467
+atsugi_fmc_revb_m1,timed_endpoints,24564
+atsugi_fmc_revb_m1,wire_length_um,282460
 fmc_slice,bench_act_bytes_per_cycle,32
 fmc_slice,bench_axi_bytes_per_cycle,16
 fmc_slice,bench_cycles,9822

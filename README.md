@@ -9,10 +9,11 @@ macros.
 
 ![Routed top, slices along the south edge](doc/images/atsugi_fmc_routed.png)
 
-All three levels pass a whole sign-off run (SIGNOFF PASS): the slice `fmc_slice`, the top
-`atsugi_fmc` (revision A) and revision B of the top (`atsugi_fmc_revb`), which is laid out from
-revision A as an ECO. Every check of the project's own passes as well, and `signoff/pending` is
-empty.
+All five levels pass a whole sign-off run (SIGNOFF PASS) in run r10: the slice `fmc_slice`,
+the top `atsugi_fmc` (revision A), revision B of the top (`atsugi_fmc_revb`), which is laid out
+from revision A as an ECO, and metal revision 1 of each revision (`atsugi_fmc_m1`,
+`atsugi_fmc_revb_m1`). Every check of the project's own passes as well, and `signoff/pending`
+is empty.
 
 ## Releases
 
@@ -20,6 +21,7 @@ empty.
 |---|---|---|
 | 1.0 | `bb6c246` | `runs/r6_release.rst` |
 | 1.1 | `d81823d` | `runs/r8_release.rst` |
+| 1.2 | `a988208` | `runs/r10_release.rst` (its two release runs are still open) |
 
 The repository holds no release tag, so a release is named by its commit.
 
@@ -35,11 +37,33 @@ delivers SDC files that read without the sign-off port helper and are read back 
 `make handoff`, and keeps port buffers and the scan and test enable trees through repair. RTL,
 constraints and limits are unchanged.
 
-Metal revision 1, the planned release 1.2, adds an AXI error flag (`STATUS[5]`) and a revision
-register (`REVISION`, 0x029) to the top in metal alone, on 1.1's spares, in both revisions. Its
-sources are patches in `eco/m1/`, applied to copies in the build folder, so that `rtl/`,
-`model/` and `tb/` stay 1.1's. Its layout stage (`make eco-m1`) and sign-off configurations
-exist, but it is not signed off yet (`runs/e1_metal_revision_1.rst`).
+Release 1.2 is metal revision 1 of both revisions of the top. It adds an AXI error flag
+(`STATUS[5]`, R/W1C) and a revision register (`REVISION` at 0x029, reads 1) to the register
+block in metal alone, on 13 of 1.1's spares, so only V1 to M7 change and 1.1's base layers are
+reused. Its sources are patches in `eco/m1/`, applied to copies in the build folder, so that
+`rtl/`, `model/` and `tb/` stay 1.1's and the base levels rebuild 1.1's GDS bit for bit.
+
+Release 1.2's figures are from run r10, one `make signoff` run on a clean checkout of `a988208`
+with an empty build folder: all five levels SIGNOFF PASS and every own check passes. The
+`signoff run --release` runs of the two ECO levels have not been made yet (Open items).
+
+| Figure (r10, `a988208`) | Revision A, 1.1 | `atsugi_fmc_m1` | Revision B, 1.1 | `atsugi_fmc_revb_m1` |
+|---|---|---|---|---|
+| Setup at SS | +2.6 ps | +2.9 ps | +13.0 ps | +12.9 ps |
+| Hold, worst corner | +6.2 ps (TT) | +4.4 ps (TT) | +8.9 ps (FF) | +8.9 ps (FF) |
+| `core_rdata[0]` / `core_rdata[5]` setup at SS | +136.5 / +123.1 ps | +31.1 / +63.9 ps | +110.6 / +138.9 ps | +31.7 / +83.1 ps |
+| Port registers from the mean arrival | 25.7 ps | 25.8 ps | 24.3 ps | 24.4 ps |
+| Power on the workload, TT | 173.23 mW | 173.23 mW | 173.23 mW | 173.23 mW |
+| Static IR drop VDD / VSS | 1.53% / 1.37% | 1.53% / 1.37% | 1.52% / 1.40% | 1.52% / 1.40% |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
+| Nets routed again | | 32 (27 patch, 5 tie) | | 32 (27 patch, 5 tie) |
+| Masks changed | | 12: V1 to M7 | | 12: V1 to M7 |
+| Spares used, left | | 13, 499 | | 13, 499 |
+| Flat timing, setup SS / hold FF | +2.8 / +4.6 ps | +2.4 / +4.6 ps | +12.8 / +4.6 ps | +12.8 / +4.6 ps |
+
+Hold at TT in revision A fell because the port budgets count from the register nearest the
+mean clock arrival, and the flag's flop moved that mean by 0.04 ps, so another register with a
+1.9 ps earlier clock became the reference (`runs/r10_release.rst`).
 
 The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
 its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
@@ -48,7 +72,8 @@ slice's simulation-only assertions on a reset of 8 cycles or more.
 ## Targets and results
 
 Every figure below is from run r8 on commit `d81823d` (release 1.1), at all three levels, and
-equals r9's. The
+equals r9's and r10's (release 1.2 rebuilds the three base levels unchanged; its ECO levels'
+figures are in the table above). The
 figures of 1.0 are in `runs/r6_release.rst`, and the cost of the spares against 1.0 in
 `runs/r8_release.rst`.
 
@@ -101,9 +126,16 @@ The test command, which CI runs, is:
     make ci
 
 It synthesizes and places the slice and the top, proves the placed slice equal to the RTL,
-runs the model's self-tests and the floorplan and SLVT checks, and runs the sign-off command's
-`lock`, `design`, `bench` and `mutants` checks and its early constraint checks on both levels.
-It took 10 minutes on 15 cores on `507f6ae`.
+runs the model's self-tests (1.1's and metal revision 1's) and the floorplan and SLVT checks,
+and runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks and its early
+constraint checks on the slice and the top. On metal revision 1 it runs `lock`, `design`,
+`bench` and `mutants` of `atsugi_fmc_m1`, so the patched bench runs on the patched RTL, and
+`lock` and `design` of `atsugi_fmc_revb_m1`, which has the same RTL and bench. `.ci/run` with an
+empty HOME took 18 minutes (1,069 s) on this host's 15 cores on a clean clone of `4a578e6`,
+with a whole sign-off run going beside it. That run ended in failure at its last step, where
+revision B's ECO ran `lock` alone: outside the project's usual place `lock` finds no locked
+limits, and a run that judges nothing fails. The `design` check was then added to that step,
+which took 10 s.
 
 Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`, `make synth-top`,
 `make place-top`, `make equivalence-slice`, `make images`, `make revb`, `make image-revb`,
@@ -126,21 +158,25 @@ in r8 (68 in r6) and 133 in r9 on a slower host, the own checks running beside r
 sign-off. Since metal revision 1 it also lays out both ECO levels (`make eco-m1`), signs them
 off after revision B, with their own checks beside them (the patch's terms, the nets routed
 again, the mask comparison, the spares used, SLVT, four-state, reset start and the pin
-comparison) and scan shift and flat timing last. That longer run has not been made yet.
+comparison) and scan shift and flat timing last. In r10 the whole run took 264 minutes, of
+which 8 rebuilt all five GDS files.
 Only SIGNOFF PASS from the `signoff` command counts as signed off. After it, `make handoff`
-writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions and of the
-slice into `build/handoff/`. The SDC files stand alone, with each port delay counted from a named
+writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both revisions, of metal
+revision 1 of each and of the slice into `build/handoff/`, with the spare-use table and mask
+list of each ECO level. The SDC files stand alone, with each port delay counted from a named
 register clock pin, and `make handoff` reads each of them back at every corner in a fresh timing
 session with the delivered views (doc/integration.rst, section Hand-off views). Each folder also
 lists its level's spare cells.
 
 ## Open items
 
-- **Metal revision 1 is not signed off.** `make signoff` now also lays out and signs off
-  `atsugi_fmc_m1` and `atsugi_fmc_revb_m1`, but no such run has been made. Revision A's ECO
-  passes equivalence, `rtl`, `frozen`, structure, crossings and routing in partial runs, and
-  both revisions pass the mask comparison and the spare-use check (doc/checks.rst). The
-  testbench and the hand-off views are not finished (`runs/e1_metal_revision_1.rst`).
+- **Release runs of metal revision 1.** `signoff run --release` has not been run on
+  `atsugi_fmc_m1` or `atsugi_fmc_revb_m1`. Both pass whole sign-off runs in r10 with
+  `--record`, which wrote their rows in `runs/signoff.csv`; the release runs, which compare
+  them, are still to be made on r10's checkout, one at a time.
+- **Metal revision 1 tests.** The flag set while `AXI_ERRORS` is saturated is not simulated
+  (65,535 errors); equivalence covers the netlist there. In revision B the patch reads
+  `~response_error` through a hold cell, with +342.9 ps of setup left at the flag.
 
 `signoff/pending` is empty: no sign-off item and no own check is open.
 
