@@ -411,7 +411,7 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - ``e1_metal_revision_1.rst``
    * - r10
      - ``atsugi_fmc_m1``
-     - ``make signoff`` on ``a988208`` (release 1.2), the base levels as r8
+     - ``make signoff`` on ``a988208`` (release 1.2), the base levels as r8, then ``--release``
      - +2.9
      - 0
      - +4.4
@@ -421,7 +421,7 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - ``r10_release.rst``
    * - r10
      - ``atsugi_fmc_revb_m1``
-     - ``make signoff`` on ``a988208`` (release 1.2), the base levels as r8
+     - ``make signoff`` on ``a988208`` (release 1.2), the base levels as r8, then ``--release``
      - +12.9
      - 0
      - +8.9

@@ -12,8 +12,8 @@ macros.
 All five levels pass a whole sign-off run (SIGNOFF PASS) in run r10: the slice `fmc_slice`,
 the top `atsugi_fmc` (revision A), revision B of the top (`atsugi_fmc_revb`), which is laid out
 from revision A as an ECO, and metal revision 1 of each revision (`atsugi_fmc_m1`,
-`atsugi_fmc_revb_m1`). Every check of the project's own passes as well, and `signoff/pending`
-is empty.
+`atsugi_fmc_revb_m1`). Every check of the project's own passes as well, both metal revision 1
+levels pass `signoff run --release` after r10, and `signoff/pending` is empty.
 
 ## Releases
 
@@ -21,7 +21,7 @@ is empty.
 |---|---|---|
 | 1.0 | `bb6c246` | `runs/r6_release.rst` |
 | 1.1 | `d81823d` | `runs/r8_release.rst` |
-| 1.2 | `a988208` | `runs/r10_release.rst` (its two release runs are still open) |
+| 1.2 | `a988208` | `runs/r10_release.rst` |
 
 The repository holds no release tag, so a release is named by its commit.
 
@@ -44,8 +44,10 @@ reused. Its sources are patches in `eco/m1/`, applied to copies in the build fol
 `rtl/`, `model/` and `tb/` stay 1.1's and the base levels rebuild 1.1's GDS bit for bit.
 
 Release 1.2's figures are from run r10, one `make signoff` run on a clean checkout of `a988208`
-with an empty build folder: all five levels SIGNOFF PASS and every own check passes. The
-`signoff run --release` runs of the two ECO levels have not been made yet (Open items).
+with an empty build folder: all five levels SIGNOFF PASS and every own check passes. After
+r10, `signoff run --release` passed on that checkout on both ECO levels: `atsugi_fmc_m1` (31
+passed, 16 of 16 recorded figures compared and equal, 58 minutes) and `atsugi_fmc_revb_m1` (31
+passed, 16 of 16, 53 minutes).
 
 | Figure (r10, `a988208`) | Revision A, 1.1 | `atsugi_fmc_m1` | Revision B, 1.1 | `atsugi_fmc_revb_m1` |
 |---|---|---|---|---|
@@ -170,10 +172,6 @@ lists its level's spare cells.
 
 ## Open items
 
-- **Release runs of metal revision 1.** `signoff run --release` has not been run on
-  `atsugi_fmc_m1` or `atsugi_fmc_revb_m1`. Both pass whole sign-off runs in r10 with
-  `--record`, which wrote their rows in `runs/signoff.csv`; the release runs, which compare
-  them, are still to be made on r10's checkout, one at a time.
 - **Metal revision 1 tests.** The flag set while `AXI_ERRORS` is saturated is not simulated
   (65,535 errors); equivalence covers the netlist there. In revision B the patch reads
   `~response_error` through a hold cell, with +342.9 ps of setup left at the flag.
