@@ -133,11 +133,8 @@ and runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks a
 constraint checks on the slice and the top. On metal revision 1 it runs `lock`, `design`,
 `bench` and `mutants` of `atsugi_fmc_m1`, so the patched bench runs on the patched RTL, and
 `lock` and `design` of `atsugi_fmc_revb_m1`, which has the same RTL and bench. `.ci/run` with an
-empty HOME took 18 minutes (1,069 s) on this host's 15 cores on a clean clone of `4a578e6`,
-with a whole sign-off run going beside it. That run ended in failure at its last step, where
-revision B's ECO ran `lock` alone: outside the project's usual place `lock` finds no locked
-limits, and a run that judges nothing fails. The `design` check was then added to that step,
-which took 10 s.
+empty HOME took 19 minutes (1,146 s) on this host's 15 cores, with nothing else running, on a
+clean clone of `76564e3`. The test command exited 0.
 
 Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`, `make synth-top`,
 `make place-top`, `make equivalence-slice`, `make images`, `make revb`, `make image-revb`,
