@@ -54,15 +54,15 @@
       "+test=workload",
       "+test=cases",
       "+test=layer_end",
-      "+test=commit_traffic",
-      "+test=reg_resets",
-      "+test=core_reset_traffic",
+      "+test=commit_traffic +reg_period_ns=10.008",
+      "+test=reg_resets +reg_period_ns=10.004",
+      "+test=core_reset_traffic +reg_period_ns=9.992",
       "+test=framing",
       "+test=backpressure +seed=3",
       "+test=index_release",
       "+test=min_resets +seed=4",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +reg_period_ns=9.996"
     ],
     "instance": "dut.u_slice_0"
   },
