@@ -25,7 +25,7 @@ export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice
 .PHONY: FORCE synth place cts route gds abstract picture picture-routed equivalence-synth equivalence-place \
 	synth-slice place-slice route-slice gds-slice abstract-slice equivalence-slice synth-top place-top \
 	route-top gds-top images images-routed ci ci-checks ci-signoff signoff check-floorplan-final \
-	check-slvt-final cost clean
+	check-slvt-final cost clean bench-sweep bench-sweep-ci
 
 # LEVELS
 synth-slice:
@@ -207,7 +207,8 @@ doc/images/$(LEVEL)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(L
 
 # CI
 # The slice runs through placement and equivalence, the top through synthesis, and both levels
-# through the sign-off groups that need no layout and the early constraint checks.
+# through the sign-off groups that need no layout and the early constraint checks. The bench
+# then runs at two core clock periods against a drifting register clock (bench-sweep-ci).
 SIGNOFF_OUT := build/signoff/ci
 
 ci:
@@ -215,6 +216,7 @@ ci:
 	$(MAKE) place-top
 	$(MAKE) ci-checks
 	$(MAKE) ci-signoff
+	$(MAKE) bench-sweep-ci
 
 ci-checks:
 	python3 -m pytest -q model
@@ -236,6 +238,22 @@ ci-signoff: eco-m1-sources
 	signoff run signoff/atsugi_fmc_revb_m1.toml --only lock,design --out $(SIGNOFF_OUT)/atsugi_fmc_revb_m1
 	signoff run signoff/fmc_slice.toml --early build/pnr/fmc_slice/4_place.def --out $(SIGNOFF_OUT)/fmc_slice_early
 	signoff run signoff/atsugi_fmc.toml --early build/pnr/atsugi_fmc/4_place.def --out $(SIGNOFF_OUT)/atsugi_fmc_early
+
+# BENCH SWEEP
+# Every run of the bench, on release 1.1's sources and on metal revision 1's, at core clock
+# periods from 0.834 to 1.25 ns against register clock periods of 9.992, 10.000 and 10.008 ns,
+# with eight seeds each. The COMMIT requests of each point must fall into every eighth of the
+# core clock period.
+BENCH_SWEEP_JOBS ?= $(shell nproc)
+
+bench-sweep: eco-m1-sources
+	scripts/bench_sweep --out build/bench_sweep/full -j $(BENCH_SWEEP_JOBS)
+
+# CI runs core clock periods of 0.938 and 0.834 ns against register clock periods of 10.008 and
+# 9.992 ns, so the register clock drifts both ways, with three seeds of every run on both sources.
+bench-sweep-ci: eco-m1-sources
+	scripts/bench_sweep --points 0.938/10.008,0.834/9.992 --seeds 3 --sources 1.1,m1 --out build/bench_sweep/ci \
+		-j $(BENCH_SWEEP_JOBS)
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
