@@ -223,3 +223,58 @@ revisions) was reviewed against the requirements and release 1.1 before the work
      - Revision B's ECO runs ``lock`` in CI, with ``design`` beside it (10 s), since a run
        whose only check finds no locked limits judges nothing and fails.
      - The measured CI time in the README.
+
+Testbench over clock ratios and phases
+--------------------------------------
+
+The work order that makes the testbench pass over seeds, clock ratios and phases was reviewed
+against the requirements and the released testbench before the work began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - At 1 ps resolution 0.9375 ns is simulated as 0.938 ns and 0.8333 ns as 0.834 ns, and a
+       point such as 0.90 against 9.90 ns keeps one phase for the whole run.
+     - serious
+     - Points named by the periods simulated, half periods in whole picoseconds, a drift of
+       1 ps a half period where fewer than 16 phases occur, and the phase of every ``COMMIT``
+       request measured against the eight bins of the ``clk`` period.
+     - ``make bench-sweep`` in run r11 (every point covers all eight bins), and the sweep cases
+       of ``scripts/test_checks``.
+   * - V2
+     - A released level whose bench run fails also fails ``gatesim`` and ``mutants``, and a
+       pending row named after an erratum matches no check.
+     - serious
+     - Released runs follow an erratum's workaround, and open sweep failures stand under a key
+       of the sweep's own.
+     - Run r11: the sweep found no design fault, so no erratum, workaround or pending row
+       exists, and ``bench``, ``coverage``, ``mutants`` and ``gatesim`` pass on all five levels.
+   * - V3
+     - A fault outside the register block would make the rebased metal revision 1 testbench
+       fail on its patched RTL too.
+     - moderate
+     - The metal revision 1 cases are judged one by one on both RTLs, and the sweep builds the
+       two sources apart.
+     - Run r11: the patched testbench on 1.1's RTL fails only on ``STATUS.axi_error_seen`` and
+       ``REVISION``, and passes all runs on the patched RTL; the sweep's ``m1`` source.
+   * - V4
+     - A sweep without delays would let the interface claim timing at 0.8333 ns, which no
+       release meets, and 4 cycles of a slow ``reg_clk`` exceed 40 ns.
+     - moderate
+     - The operating range is stated as functional, releases as timed at 0.9375 ns, and reset
+       lengths in cycles of the slowest clock.
+     - *Atsugi-FMC interface*, section *Clocks and resets*, and *Atsugi-FMC integration
+       notes*, section *Clocks and resets*.
+   * - V5
+     - Three of the failing runs carry no seed in the design files, so a sweep with one seed
+       could lose a failure when the testbench's draw order changes.
+     - moderate
+     - Eight seeds of every run at every point, and the failing seeds recorded.
+     - ``make bench-sweep`` in run r11, and its table of failing seeds of the released
+       testbench.

@@ -17,19 +17,23 @@ Clocks and resets
    * - Signal
      - Requirement
    * - ``clk``
-     - 1.0667 GHz (0.9375 ns). Enters at the middle of the north edge.
+     - 1.0667 GHz (0.9375 ns), the period at which releases 1.0 to 1.2 are timed. Enters at
+       the middle of the north edge.
    * - ``reg_clk``
-     - 100 MHz, asynchronous to ``clk``. Enters on the south edge.
+     - 100 MHz (10 ns ±0.1%), asynchronous to ``clk`` at any phase. Enters on the south edge.
    * - ``rst_n``
-     - Active low, at least 16 ``clk`` cycles. Must also reset the activation source and the
-       AXI slave port.
+     - Active low, at least 16 ``clk`` cycles of the slowest ``clk`` in use. Must also reset the
+       activation source and the AXI slave port.
    * - ``reg_rst_n``
-     - Active low, at least 4 ``reg_clk`` cycles.
+     - Active low, at least 4 ``reg_clk`` cycles of the slowest ``reg_clk`` in use.
 
 Both clocks must run while either reset is asserted, because the resets are synchronized inside
 the block and the minimum lengths count edges. Assertion and release may be asynchronous, and
-the two resets need no particular order. A single pulse of 40 ns or more meets both minimum
-lengths at once.
+the two resets need no particular order. A single pulse meets both minimum lengths only if it
+covers 16 cycles of the slowest ``clk`` and 4 cycles of the slowest ``reg_clk``. At the limits of
+the operating range in *Atsugi-FMC interface*, section *Clocks and resets* (``clk`` up to
+1.25 ns, ``reg_clk`` up to 10.01 ns), that is 40.04 ns, so a 40 ns pulse is too short for the
+register port. A pulse of 50 ns or more meets both with margin.
 
 ``rst_n`` must reach the activation source and the AXI slave as well. The block does not keep a
 tile or a burst across a core reset, and a burst left half-written at the slave would otherwise

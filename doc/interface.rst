@@ -21,18 +21,33 @@ Clocks and resets
      - Core clock, 0.9375 ns (1.0667 GHz). Clocks everything except the register-port side.
    * - ``rst_n``
      - in
-     - Core reset, active low, asynchronous assertion. Minimum length 16 ``clk`` cycles.
+     - Core reset, active low, asynchronous assertion. Minimum length 16 ``clk`` cycles of the
+       slowest ``clk`` in use, 20 ns at 1.25 ns.
    * - ``reg_clk``
      - in
      - Register-port clock, 10 ns, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - in
      - Register-port reset, active low, asynchronous assertion. Minimum length 4 ``reg_clk``
-       cycles.
+       cycles of the slowest ``reg_clk`` in use, 40.04 ns at 10.01 ns.
 
 Both clocks run during either reset. Each reset is synchronized inside the block (asserted at
 once, released after two edges of its own clock). The SoC applies ``rst_n`` to the activation
 source and to the AXI slave as well, so no tile or burst survives it.
+
+Operating range
+~~~~~~~~~~~~~~~
+
+The ports and registers behave as this note describes for any phase between the two clocks,
+with ``reg_clk`` at 10 ns ±0.1% (9.99 to 10.01 ns) and ``clk`` from 0.8333 to 1.25 ns. Every
+cycle count in this note holds across that range. The range is functional only. Timing is closed
+for each speed grade at its own ``clk`` period, and releases 1.0 to 1.2 are timed at 0.9375 ns
+alone. A ``clk`` period other than 0.9375 ns is not signed off by these releases, and a faster
+one needs a release closed at that period.
+
+The reset lengths are minimums in cycles of each reset's own clock, so the lengths in time
+follow the slowest clock in use. A single pulse that meets both must last 16 cycles of the
+slowest ``clk`` and 4 cycles of the slowest ``reg_clk``, which over the whole range is 40.04 ns.
 
 Activation input (west edge)
 ----------------------------

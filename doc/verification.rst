@@ -17,10 +17,16 @@ The testbench consists of two files:
 * ``tb/atsugi_fmc_tb.sv`` holds the clocks, resets, activation source, AXI slave, register
   master and the checks.
 
-``clk`` takes its period from ``+period_ns``. ``reg_clk`` runs at 10 ns with its first edge at
-3.3 ns, so its edges walk across the core clock. Inputs are driven and outputs sampled on the
+``clk`` takes its period from ``+period_ns``, and ``reg_clk`` from ``+reg_period_ns`` (default
+10 ns), held low for ``+reg_phase_ns`` (default 0) before it starts. Both half periods are
+rounded to whole picoseconds, the time precision, and the testbench prints the periods that it
+simulates. Every delay that it derives (reset lengths, the close-race timing, the reset and
+framing windows, random reset offsets and watchdogs) follows those periods. Four runs of each
+design file set ``reg_clk`` a few hundred ppm off 10 ns (10.008, 10.004, 9.992 and 9.996 ns), so
+that the sign-off runs see both signs of drift. Inputs are driven and outputs sampled on the
 falling edge of their own clock. One process per clock domain does all of that domain's work,
-so the handshake seen at a rising edge is known exactly.
+so the handshake seen at a rising edge is known exactly. A reset edge is counted only when the
+reset fell before it, because an edge at the same instant races the reset in the simulator.
 
 The model is fed with every beat that the design accepts. A finished tile pushes its expected
 AW bursts, W beats, index entry and tile number into queues, and each handshake on the AXI port
@@ -123,7 +129,10 @@ Runs
        buffers. New weights, budget and base are then committed with tiles in the block and the
        next tile waiting at the pins. Then a commit inside a tile under random traffic, and a
        repeated commit at full rate. Last, 24 commits whose first beat is accepted in cycles -2
-       to 5 of the commit, each at three phases of ``reg_clk``. The run prints the outcome by
+       to 5 of the commit, each with the request edge in each third of the ``clk`` period. The
+       points are taken as the phase of ``reg_clk`` offers them, and cycles are computed from
+       the clock settings in whole picoseconds. The run fails where the phase repeats before
+       every third has come. The run prints the outcome by
        cycle and fails unless three first beats or more were accepted before cycle 2 and three
        in cycle 4 or later. On the RTL, beats of cycles -2 to 2 are admitted, those of cycles 3
        and 4 are held and those of cycle 5 wait at the pins, three commits each.
@@ -137,7 +146,8 @@ Runs
      - R5, S3, S5, *Reset behaviour*
    * - ``+test=core_reset_traffic``
      - ``rst_n`` in mid-burst and at beat 30 of a tile, twice each, then a new configuration
-       and a clean layer.
+       and a clean layer. The mid-burst rounds keep a budget of four words a slice or more, so
+       that every tile has bursts of four beats.
      - R7
    * - ``+test=framing``
      - ``act_last`` on beats 0, 10, 31 and 62, and missing on beat 63 with 1 or 5 dropped beats
@@ -187,7 +197,7 @@ interface:
      - 16.000
    * - ``cycles``
      - Core cycles of the whole run (printed by every run)
-     - 9,822
+     - 9,968 (run r11; 9,822 before ``reg_clk`` started at phase 0)
 
 The run fails below 31.9 and 15.9 bytes per cycle, the specification's floors for the two figures.
 The block must take one beat and write one beat in every cycle at the largest budget, so the AXI
@@ -530,6 +540,35 @@ high. The older files were taken with ``git show 30c0876^:rtl/FILE`` and passed 
 
 The check therefore tells the RTL after 30c0876 from the RTL before it, and each of the two
 asynchronous clears is needed on its own.
+
+Clock sweep
+-----------
+
+``make bench-sweep`` (``scripts/bench_sweep``) builds the testbench once from release 1.1's
+sources and once from metal revision 1's patched copies, and runs all twelve runs with eight
+seeds each at 21 points: ``clk`` 0.834, 0.86, 0.90, 0.938, 0.95, 1.00 and 1.25 ns against
+``reg_clk`` 9.992, 10.000 and 10.008 ns. The points are named by the periods simulated. Where
+the two periods give fewer than 16 phases of ``reg_clk`` against ``clk`` (0.834 against 10.008,
+and 0.90, 1.00 and 1.25 against 10.000 ns), ``reg_clk`` is moved by 1 ps a half period towards
+10 ns (10.006 and 10.002 ns). Seed ``s`` also starts ``reg_clk`` at phase ``3137 s`` ps modulo its
+period. The testbench prints the phase of every ``COMMIT`` request against ``clk``, and the script
+fails a point where any eighth of the ``clk`` period holds no request, or where a run reports
+other clocks than the point's. It writes ``sweep.csv`` (point, run, seed, outcome) and
+``summary.txt`` in ``build/bench_sweep/full`` and fails on any failing run. CI runs
+``make bench-sweep-ci``: ``clk`` 0.938 against 10.008 ns and 0.834 against 9.992 ns, so both
+directions of drift and the core periods of 1.0667 GHz and 1.2 GHz, with three seeds of every
+run on both sources (144 runs).
+
+The sweep covers the operating range of *Atsugi-FMC interface*, section *Clocks and resets*,
+at its ends and at five periods between them, with drifting phase. It leaves out:
+
+* timing of any kind. The runs have no delays, so a ``reg_clk`` edge is taken one ``clk`` edge
+  early or late only at the exact instant of a ``clk`` edge, and the cycle windows of *Commit*
+  and *Register write timing* are never exercised at their far ends;
+* ``reg_clk`` periods between the grid values, and any phase that no seed reaches;
+* fixed phase relations: the points that would hold one are moved by 2 ps a period;
+* the gate-level netlists and the four-state simulator, which run at the sign-off clocks only;
+* more than eight seeds. The failing seeds of the released testbench are kept in run r11.
 
 Not covered
 -----------

@@ -429,3 +429,15 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 3,893.9 (unchanged)
      - ``r10_release.rst``
+   * - r11
+     - all five levels
+     - testbench over seeds, clock ratios and phases (``make bench-sweep``, 4,032 of 4,032
+       runs pass), then ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` and
+       ``gatesim`` of every level with ``--record``; layouts unchanged
+     - not timed
+     - not timed
+     - not timed
+     - unchanged
+     - unchanged
+     - unchanged
+     - ``r11_bench_sweep.rst``

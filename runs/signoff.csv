@@ -1,7 +1,7 @@
 name,figure,value
 atsugi_fmc,bench_act_bytes_per_cycle,32
 atsugi_fmc,bench_axi_bytes_per_cycle,16
-atsugi_fmc,bench_cycles,9822
+atsugi_fmc,bench_cycles,9968
 atsugi_fmc,cell_area_um2,3878.79
 atsugi_fmc,core_area_um2,80386
 atsugi_fmc,die_area_um2,81732.9
@@ -17,7 +17,7 @@ atsugi_fmc,timed_endpoints,24562
 atsugi_fmc,wire_length_um,281529
 atsugi_fmc_m1,bench_act_bytes_per_cycle,32
 atsugi_fmc_m1,bench_axi_bytes_per_cycle,16
-atsugi_fmc_m1,bench_cycles,9822
+atsugi_fmc_m1,bench_cycles,9968
 atsugi_fmc_m1,cell_area_um2,3878.79
 atsugi_fmc_m1,core_area_um2,80386
 atsugi_fmc_m1,die_area_um2,81732.9
@@ -33,7 +33,7 @@ atsugi_fmc_m1,timed_endpoints,24564
 atsugi_fmc_m1,wire_length_um,281980
 atsugi_fmc_revb,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb,bench_axi_bytes_per_cycle,16
-atsugi_fmc_revb,bench_cycles,9822
+atsugi_fmc_revb,bench_cycles,9968
 atsugi_fmc_revb,cell_area_um2,3893.9
 atsugi_fmc_revb,core_area_um2,72229.1
 atsugi_fmc_revb,die_area_um2,73559.6
@@ -49,7 +49,7 @@ atsugi_fmc_revb,timed_endpoints,24562
 atsugi_fmc_revb,wire_length_um,281993
 atsugi_fmc_revb_m1,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb_m1,bench_axi_bytes_per_cycle,16
-atsugi_fmc_revb_m1,bench_cycles,9822
+atsugi_fmc_revb_m1,bench_cycles,9968
 atsugi_fmc_revb_m1,cell_area_um2,3893.9
 atsugi_fmc_revb_m1,core_area_um2,72229.1
 atsugi_fmc_revb_m1,die_area_um2,73559.6
@@ -65,7 +65,7 @@ atsugi_fmc_revb_m1,timed_endpoints,24564
 atsugi_fmc_revb_m1,wire_length_um,282460
 fmc_slice,bench_act_bytes_per_cycle,32
 fmc_slice,bench_axi_bytes_per_cycle,16
-fmc_slice,bench_cycles,9822
+fmc_slice,bench_cycles,9968
 fmc_slice,cell_area_um2,4139.76
 fmc_slice,core_area_um2,9395.42
 fmc_slice,die_area_um2,9818.83
