@@ -235,6 +235,19 @@ The mutant draw did not move, and the survivors are those of r10 (slice 3, 7, 91
 take 6,204 and 63,955 cycles (``framing`` and ``cases``), and the twelve runs 24.8 s of
 simulation at the top. The input and AXI figures stay at 32.000 and 16.000 bytes per cycle.
 
+With ``+selfcheck``, which flips one expected W beat and one register read, each of the twelve
+runs of 1.1's testbench of the sweep fails (at 0.9375 ns, on the first W beat or on the first
+``STATUS`` read).
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of 7918203, with nothing else running on the 15
+cores: exit 0 in 1,540 s. ``make bench-sweep-ci`` took 182 s of it and passed 144 of 144 runs,
+with all four points covering the ``clk`` period. The same script on 76564e3 took 1,146 s, and
+its sign-off checks took about 200 s less than in this run (``bench`` of the top 66 s against
+98 s, ``mutants`` 168 s against 227 s).
+
 Not run
 -------
 

@@ -13,7 +13,10 @@ All five levels pass a whole sign-off run (SIGNOFF PASS) in run r10: the slice `
 the top `atsugi_fmc` (revision A), revision B of the top (`atsugi_fmc_revb`), which is laid out
 from revision A as an ECO, and metal revision 1 of each revision (`atsugi_fmc_m1`,
 `atsugi_fmc_revb_m1`). Every check of the project's own passes as well, both metal revision 1
-levels pass `signoff run --release` after r10, and `signoff/pending` is empty.
+levels pass `signoff run --release` after r10, and `signoff/pending` is empty. Run r11 fixed the
+testbench, which failed on other seeds and clock periods, swept it over seeds, clock ratios and
+phases (4,032 of 4,032 runs pass) and passed the sign-off command's function checks on all five
+levels with it; the layouts did not change.
 
 ## Releases
 
@@ -70,6 +73,32 @@ mean clock arrival, and the flag's flop moved that mean by 0.04 ps, so another r
 The RTL was frozen at commit `af2198c`. Two changes followed, each with the failing run named in
 its commit: `30c0876` clears the slice reset at once from `rst_n`, and `f55dd87` arms the
 slice's simulation-only assertions on a reset of 8 cycles or more.
+
+## Testbench over clock ratios and phases
+
+The released testbench failed on other seeds and other clock periods. Run r11
+(`runs/r11_bench_sweep.rst`) traced every failure to the testbench, not the design: a commit
+judged after the acknowledge had fallen, a reset inside a burst waiting for bursts that a small
+budget never makes, clock edges counted at the instant a reset fell, and two cases of the close
+race and of metal revision 1's error sweeps that counted `clk` edges from a recorded edge and
+needed the phase to move fast. Each fix is its own commit. There is no erratum, no design fix
+and no pending row. The layouts are unchanged.
+
+The testbench now takes `+reg_period_ns` and `+reg_phase_ns` besides `+period_ns`, and four runs
+of each design file run `reg_clk` at 10.008, 10.004, 9.992 and 9.996 ns. `make bench-sweep`
+runs all twelve runs of both 1.1's and metal revision 1's testbench with eight seeds (each run's
+own seed `s`, then `s + 100` to `s + 700`) at `clk` 0.834, 0.86, 0.90, 0.938, 0.95, 1.00 and
+1.25 ns against `reg_clk` 9.992, 10.000 and 10.008 ns, with the points that would keep a fixed
+phase moved by 2 ps a period. In r11 on `5486759` all 4,032 runs pass and every point's `COMMIT`
+requests cover the whole `clk` period. The range is functional: *Atsugi-FMC interface* states
+it as `reg_clk` 10 ns ±0.1% at any phase and `clk` 0.8333 to 1.25 ns, while releases 1.0 to 1.2
+are timed at 0.9375 ns only.
+
+With that testbench, `lock`, `design`, `bench`, `coverage`, `mutants` and `gatesim` pass on all
+five levels in r11 (`--record`): coverage 100% of lines and 99.1% of branches at the top (100%
+and 100% at the slice), mutants 26 of 30 and 20 of 20 at the top (28 of 30 and 16 of 20 at the
+slice), the same survivors as r10. `bench_cycles` moved from 9,822 to 9,968, since `reg_clk` now
+starts at phase 0.
 
 ## Targets and results
 
@@ -130,13 +159,18 @@ The test command, which CI runs, is:
 It synthesizes and places the slice and the top, proves the placed slice equal to the RTL,
 runs the model's self-tests (1.1's and metal revision 1's) and the floorplan and SLVT checks,
 and runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks and its early
-constraint checks on the slice and the top. On metal revision 1 it runs `lock`, `design`,
+constraint checks on the slice and the top. Last, `make bench-sweep-ci` runs the bench sweep's
+subset: `clk` 0.938 ns against `reg_clk` 10.008 ns and 0.834 against 9.992 ns (both core
+periods, both directions of drift), three seeds of every run, on both sources (144 runs). On metal revision 1 it runs `lock`, `design`,
 `bench` and `mutants` of `atsugi_fmc_m1`, so the patched bench runs on the patched RTL, and
 `lock` and `design` of `atsugi_fmc_revb_m1`, which has the same RTL and bench. `.ci/run` with an
-empty HOME took 19 minutes (1,146 s) on this host's 15 cores, with nothing else running, on a
-clean clone of `76564e3`. The test command exited 0.
+empty HOME took 26 minutes (1,540 s) on this host's 15 cores, with nothing else running, on a
+clean clone of `7918203`, and exited 0. The sweep subset took 182 s of that (two testbench builds
+of 108 and 143 s side by side, then 144 runs). The sign-off checks before it took about 200 s
+longer than in the run of 19 minutes (1,146 s) on `76564e3`, with the same checks.
 
-Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`, `make synth-top`,
+Other targets: `make bench-sweep` (the whole sweep, 37 minutes with 8 jobs in r11),
+`make synth-slice`, `make place-slice`, `make abstract-slice`, `make synth-top`,
 `make place-top`, `make equivalence-slice`, `make images`, `make revb`, `make image-revb`,
 `make compare-pins`, and `make cost`, which reports cells, spares, hold cells, areas and leakage
 of each final layout.
@@ -174,6 +208,12 @@ lists its level's spare cells.
   `~response_error` through a hold cell, with +342.9 ps of setup left at the flag.
 
 `signoff/pending` is empty: no sign-off item and no own check is open.
+
+- **Drifting clocks needed.** `commit_traffic` and metal revision 1's `backpressure` place
+  requests in each third of the `clk` period and fail when the two clocks keep fewer phases
+  than that needs, as at `clk` 1.00 ns against `reg_clk` 10.000 ns. The sweep moves such points
+  by 2 ps a period. The sweep runs without delays, so the one-cycle margins of *Commit* and
+  *Register write timing* are exercised only where a `reg_clk` edge meets a `clk` edge exactly.
 
 - **Top mutant 13** is caught only since the interface states when a commit closes admission
   (*Atsugi-FMC interface*, section Commit). The window allows one cycle either way for the
