@@ -81,7 +81,7 @@ Checks
    * - ``reg_ack``, ``reg_rdata``
      - Rises only on a request, held until the request falls, falls within 40 ``reg_clk``
        cycles after it, low in register reset, never from a core that has been in reset for
-       more than 40 ns. Read data of every checked register, held while ``reg_ack`` is high
+       more than four ``reg_clk`` cycles (40 ns at 10 ns). Read data of every checked register, held while ``reg_ack`` is high
        (the master keeps ``reg_req`` up for one or two extra cycles in a quarter of the
        accesses).
    * - Registers
