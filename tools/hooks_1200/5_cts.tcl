@@ -1,0 +1,3 @@
+# The speed grade repairs at high effort, on top of the stage's own checks.
+source $::env(STAGE_HOOK_BASE)/5_cts.tcl
+set_effort high
