@@ -1,25 +1,37 @@
 LEVEL ?= fmc_slice
+# A speed grade other than release 1.x's names its levels LEVEL_GRADE, with their own constraints,
+# design files, settings and build folders (flow/LEVEL_GRADE.mk).
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+NAME := $(LEVEL)$(GRADE_SUFFIX)
 
 comma := ,
 space := $(subst ,, )
 
 include flow/settings.mk
 include flow/$(LEVEL).mk
+ifneq ($(GRADE),)
+include flow/$(NAME).mk
+endif
 include tools/tools.mk
 -include tools/checks.mk
+ifneq ($(GRADE_STAGE_HOOKS),)
+export STAGE_HOOK_BASE := $(STAGE_HOOKS)
+export STAGE_HOOKS := $(GRADE_STAGE_HOOKS)
+endif
 
-SYNTH_DIR := build/synth/$(LEVEL)
-PNR_DIR := build/pnr/$(LEVEL)
+SYNTH_DIR := build/synth/$(NAME)
+PNR_DIR := build/pnr/$(NAME)
 NETLIST := $(SYNTH_DIR)/netlist.v
-FUNC_SDC := constraints/$(LEVEL)_func.sdc
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(LEVEL).json'))['files']))")
+FUNC_SDC := constraints/$(NAME)_func.sdc
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(NAME).json'))['files']))")
 
 export FLOW_DIR := $(CURDIR)/flow
 export DESIGN := $(LEVEL)
 export NETLIST_FILE := $(CURDIR)/$(NETLIST)
 export SDC := $(CURDIR)/$(FUNC_SDC)
 export RESULTS := $(CURDIR)/$(PNR_DIR)
-export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice
+export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice$(GRADE_SUFFIX)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth place cts route gds abstract picture picture-routed equivalence-synth equivalence-place \
@@ -54,6 +66,43 @@ images: place-slice place-top
 images-routed: route-slice route-top
 	$(MAKE) LEVEL=fmc_slice picture-routed
 	$(MAKE) LEVEL=atsugi_fmc picture-routed
+
+# SPEED GRADE 1.2 GHZ
+GRADE_1200 := $(MAKE) GRADE=1200
+
+synth-slice-1200:
+	$(GRADE_1200) LEVEL=fmc_slice synth
+place-slice-1200:
+	$(GRADE_1200) LEVEL=fmc_slice place
+route-slice-1200:
+	$(GRADE_1200) LEVEL=fmc_slice route
+gds-slice-1200:
+	$(GRADE_1200) LEVEL=fmc_slice gds
+abstract-slice-1200:
+	$(GRADE_1200) LEVEL=fmc_slice abstract
+equivalence-slice-1200:
+	$(GRADE_1200) LEVEL=fmc_slice equivalence-synth equivalence-place
+synth-top-1200: eco-m1-sources
+	$(GRADE_1200) LEVEL=atsugi_fmc synth
+place-top-1200: eco-m1-sources abstract-slice-1200
+	$(GRADE_1200) LEVEL=atsugi_fmc place
+route-top-1200: eco-m1-sources abstract-slice-1200
+	$(GRADE_1200) LEVEL=atsugi_fmc route
+gds-top-1200: eco-m1-sources abstract-slice-1200 gds-slice-1200
+	$(GRADE_1200) LEVEL=atsugi_fmc gds
+
+# The grade's functional constraints are written from release 1.x's, and the committed copies
+# must be those that the generator writes.
+GRADE_CONSTRAINTS := $(foreach level,fmc_slice atsugi_fmc,constraints/$(level)_1200_func.sdc)
+
+grade-constraints:
+	$(foreach sdc,$(GRADE_CONSTRAINTS),scripts/grade_constraints $(subst _1200,,$(sdc)) 833.3 -o $(sdc) &&) true
+
+check-grade-constraints:
+	mkdir -p build/checks/grade_constraints
+	$(foreach sdc,$(GRADE_CONSTRAINTS),scripts/grade_constraints $(subst _1200,,$(sdc)) 833.3 \
+		-o build/checks/grade_constraints/$(notdir $(sdc)) > /dev/null && \
+		cmp build/checks/grade_constraints/$(notdir $(sdc)) $(sdc) &&) true
 
 # FINGERPRINTS
 # A stage runs again only when the content of its inputs or settings changes. Each fingerprint
@@ -107,10 +156,10 @@ REPAIR_ENV := CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$(CURDIR)/$(REP
 # $(call stage,STAGE,PREVIOUS FINGERPRINT,PREVIOUS OUTPUT,SCRIPT,SETTINGS,SOURCED SCRIPTS,OTHER INPUTS)
 define stage
 $(PNR_DIR)/$1.hash: $2 $7 FORCE
-	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl),$$(call settings,$5) $$(TOOL_VERSIONS))
+	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl $(addsuffix /$1.tcl,$(STAGE_HOOK_BASE))),$$(call settings,$5) $$(TOOL_VERSIONS))
 
 $(PNR_DIR)/$1.odb: $(PNR_DIR)/$1.hash | $3
-	@echo "$(LEVEL) $1"
+	@echo "$(NAME) $1"
 	@start=$$$$(date +%s); \
 	STAGE=$1 PREVIOUS_STAGE=$(basename $(notdir $3)) $$($1_ENV) $$(call layout,flow/$4,$(PNR_DIR)/$1.log) \
 		|| { grep -E "CHECK FAILED|Error" $(PNR_DIR)/$1.log; tail -5 $(PNR_DIR)/$1.log; exit 1; }; \
@@ -124,9 +173,10 @@ $(eval $(call stage,2_grid,$(PNR_DIR)/1_floorplan.hash,$(PNR_DIR)/1_floorplan.od
 $(eval $(call stage,3_scan,$(PNR_DIR)/2_grid.hash,$(PNR_DIR)/2_grid.odb,scan.tcl,$(SCAN_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl))
 $(eval $(call stage,4_place,$(PNR_DIR)/3_scan.hash,$(PNR_DIR)/3_scan.odb,place.tcl,$(PLACE_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl spares.tcl checks.tcl report.tcl))
 REPAIR_ADDITIONS := $(wildcard constraints/$(LEVEL)_repair.sdc)
-$(REPAIR_SDC): $(FUNC_SDC) $(REPAIR_ADDITIONS)
+$(REPAIR_SDC): $(FUNC_SDC) $(REPAIR_ADDITIONS) $(wildcard flow/$(NAME).mk)
 	mkdir -p $(dir $@)
 	grep -v -e '^set_false_path -hold -from \[get_clocks' -e '^set_false_path -hold -from \[get_ports' $< \
+		$(if $(REPAIR_REG_CLK_PERIOD),| sed 's/^create_clock -name reg_clk -period [0-9.]* /create_clock -name reg_clk -period $(REPAIR_REG_CLK_PERIOD) /') \
 		| cat - $(REPAIR_ADDITIONS) > $@
 
 $(eval $(call stage,5_cts,$(PNR_DIR)/4_place.hash,$(PNR_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS),$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
@@ -161,7 +211,7 @@ $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/$(LEVEL)_slow.lib
 
 # EQUIVALENCE
 # The checker works in the real build folder, with its inputs one level below.
-EQUIVALENCE_DIR = $(shell mkdir -p build/equivalence && realpath build/equivalence)/$(LEVEL)/$1
+EQUIVALENCE_DIR = $(shell mkdir -p build/equivalence && realpath build/equivalence)/$(NAME)/$1
 EQUIVALENCE_WALL_SECONDS := 600
 
 equivalence-synth: $(NETLIST)
@@ -190,16 +240,16 @@ equivalence-place: $(PNR_DIR)/4_place.odb
 	tail -3 $(call EQUIVALENCE_DIR,place)/equivalence.log
 
 # PICTURES
-picture: doc/images/$(LEVEL)_placed.png
-picture-routed: doc/images/$(LEVEL)_routed.png
+picture: doc/images/$(NAME)_placed.png
+picture-routed: doc/images/$(NAME)_routed.png
 
-doc/images/$(LEVEL)_placed.png: $(PNR_DIR)/4_place.odb flow/picture.tcl flow/$(LEVEL).mk
+doc/images/$(NAME)_placed.png: $(PNR_DIR)/4_place.odb flow/picture.tcl flow/$(LEVEL).mk
 	mkdir -p doc/images
 	STAGE=4_place IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=$(IMAGE_DENSITY) IMAGE_WIRES=0 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/picture.log; exit 1; }
 
-doc/images/$(LEVEL)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(LEVEL).mk
+doc/images/$(NAME)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(LEVEL).mk
 	mkdir -p doc/images
 	STAGE=8_final IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=0 IMAGE_WIRES=1 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
@@ -350,3 +400,4 @@ clean:
 include mk/revision_b.mk mk/handoff.mk
 include mk/eco.mk
 include mk/eco_layout.mk mk/eco_checks.mk
+include flow/path_classes.mk

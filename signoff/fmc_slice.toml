@@ -1,4 +1,4 @@
-include = ["signoff/fmc_slice.limits.toml", "signoff/fmc_slice.bench.toml"]
+include = ["signoff/fmc_slice.limits.toml"]
 design = "designs/fmc_slice.json"
 
 [files]
