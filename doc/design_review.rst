@@ -278,3 +278,68 @@ against the requirements and the released testbench before the work began.
      - Eight seeds of every run at every point, and the failing seeds recorded.
      - ``make bench-sweep`` in run r11, and its table of failing seeds of the released
        testbench.
+
+Speed grade 1.2 GHz
+-------------------
+
+One reviewer read the plan of the 1.2 GHz grade, its locked limits and testbench and the work
+planned on it against the requirements and the released project, and reported only faults that
+it could show. The limits and the plan were corrected before the limits were locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The testbench runs 0.8333 ns as 0.834 ns, and ``commit_traffic`` runs ``reg_clk`` at
+       10.008 ns, which is 12 x 0.834 ns. Every ``COMMIT`` request then falls at one phase of
+       ``clk`` and the run fails with "no request phase of a pending point reached in 7 reg_clk
+       cycles". The testbench is locked, so no level of the grade could pass.
+     - serious
+     - The grade's design files run ``commit_traffic`` at 10.006 ns. The clock sweep moves the
+       same point there, and in run r11 all twelve runs pass at 0.834 against 10.006 ns on
+       metal revision 1's sources.
+     - ``bench``, ``gatesim`` and ``mutants`` of the three grade levels
+   * - G2
+     - The outline goal of revision B was 73,559 um\ :sup:`2`, but 1.x's revision B, which the
+       grade keeps, is 439.992 x 167.184 = 73,559.6 um\ :sup:`2`. The goal would fail on every
+       run.
+     - serious
+     - The goal is locked at 73,560 um\ :sup:`2`.
+     - ``goals`` of ``atsugi_fmc_revb_1200``
+   * - G3
+     - The top's mutants stand at the bar (26 of 30). Rewriting ``u_merge.beat_count`` draws new
+       mutants, and a single survivor fails the check, while the locked testbench cannot gain a
+       test.
+     - moderate
+     - A survivor of new RTL is entered in ``signoff/pending`` with its failing case. An
+       additive testbench patch for the grade counts only once it is locked after review.
+     - ``mutants`` of the grade levels
+   * - G4
+     - The west ports were given 195.3 ps in both directions, which is 833.3 - 610 - 28 before
+       the flop's own delays. With the plan's setup and clock-to-Q the input has 162.3 ps and
+       ``act_ready`` 90.3 ps after clock-to-Q, and ``act_valid`` to ``u_input.act_ready``
+       (+80.9 ps at 1.x's first placement) comes to about -23 ps. ``act_data`` to its flop has
+       no logic that RTL could remove.
+     - moderate
+     - The budgets are derived with the rows of the plan, ``act_valid`` joins the known paths,
+       and ``act_data`` is closed by placement, port buffers and clock arrival.
+     - Port-path slack at the placement of the grade's trial, in its run record, and sign-off's
+       port budgets
+   * - G5
+     - Run r10 took 6 hours 49 minutes for five levels and two release runs. Eight levels and
+       three release runs in a row would take about ten hours at that pace, and hosts have
+       differed in speed by a factor of two.
+     - moderate
+     - The levels run side by side with their memory measured, about four hours for
+       ``make signoff``, and the release runs are started apart from it.
+     - The times in the release record
+
+Three lesser points were corrected before the work began. The top's insertion delay at SS is
+449 ps in revision A and 390 ps in revision B, not 480 ps. A hardened slice takes no parameter
+from the top, so the grade is chosen by a define or by patched copies. CI's margin under its
+30-minute time-out is about 20% of host speed.

@@ -43,7 +43,8 @@ with ``reg_clk`` at 10 ns ±0.1% (9.99 to 10.01 ns) and ``clk`` from 0.8333 to 1
 cycle count in this note holds across that range. The range is functional only. Timing is closed
 for each speed grade at its own ``clk`` period, and releases 1.0 to 1.2 are timed at 0.9375 ns
 alone. A ``clk`` period other than 0.9375 ns is not signed off by these releases, and a faster
-one needs a release closed at that period.
+one needs a release closed at that period. The 1.2 GHz speed grade is timed at 0.8333 ns, with
+the same ports, registers and cycle behaviour.
 
 The reset lengths are minimums in cycles of each reset's own clock, so the lengths in time
 follow the slowest clock in use. A single pulse that meets both must last 16 cycles of the
@@ -262,6 +263,7 @@ as zero.
      - ``REVISION``
      - R
      - ``[7:0]`` metal revision, which is 1 (from metal revision 1). Writes are ignored.
+       ``REVISION`` names the register map, not the speed grade, and both grades read 1.
    * - ``0x100`` to ``0x1FF``
      - ``INDEX``
      - R

@@ -796,3 +796,129 @@ The RTL is frozen at its state after the first whole sign-off run (r1). From the
 change needs a reason from a report, a review or a failing test, and its commit names that
 reason. The one RTL change that r1 already calls for is an arming of the slice assertions
 that a random start state cannot defeat, which the top's gate-level runs need.
+
+Speed grade 1.2 GHz
+-------------------
+
+An SoC variant carries an x16 LPDDR5X-9600 channel (19.2 GB/s), which is 16 bytes per cycle at
+1.2 GHz, as 1.0667 GHz serves LPDDR5X-8533. For it we add a speed grade of release 1.2's
+function at a ``clk`` period of 0.8333 ns, in three levels beside the five released ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``fmc_slice_1200``
+     - The slice, hardened at 0.8333 ns
+   * - ``atsugi_fmc_1200``
+     - Revision A's outline and pins, with four instances of ``fmc_slice_1200``
+   * - ``atsugi_fmc_revb_1200``
+     - Revision B's outline and pins, laid out from ``atsugi_fmc_1200`` as 1.x's revision B is
+       laid out from revision A
+
+The grade changes the following:
+
+* ``clk`` runs at 0.8333 ns in ``func``. ``reg_clk`` stays at 10 ns, and both clocks stay at
+  10 ns in ``shift``.
+* Memory power scales with the clock, from 2.0, 1.5 and 1.2 mW to 2.25 mW per
+  ``fakeregfile_128x64``, 1.69 mW per ``fakeregfile_64x64`` and 1.35 mW for the
+  ``fakeram7_256x32``. That is 4.5 mW in each slice and 14.87 mW at the east end of the strip.
+* The static drop of 2.5% is shared again from 1.x's measured drops (0.41% in the slice and
+  1.53% at the top). The grade allows 0.60% in the slice and 1.90% at the top, which is
+  4.2 mV and 13.3 mV at 0.7 V.
+* Revision B gets an outline goal of its own, 73,560 um\ :sup:`2`, because 1.x's revision B,
+  which the grade keeps, is 439.992 x 167.184 = 73,559.6 um\ :sup:`2`. Revision A and the
+  slice keep 1.x's goals.
+
+Everything else is kept from 1.x:
+
+* Function is release 1.2's exactly, metal revision 1's register block included. ``STATUS[5]``
+  is present and ``REVISION`` reads 1, because it names the register map and not the speed.
+* Outlines, pin coordinates and pin layers equal 1.x's in each revision, so the grade drops into
+  either chip floorplan. Inside the outline, macro placement, the grid, placement density and
+  the clock tree may change.
+* Port budgets stay at 610 ps (``act_*``), 420 ps (``m_axi_*``), 375 ps (``seq_*``) and 4.0 ns
+  (register port, and every port in ``shift``). They are the neighbours' delays, so they do not
+  scale with the period.
+* Uncertainty stays 28 ps for setup and 8 ps for hold. Modes, corners, layers, the cell
+  ceilings and the throughput goals (in bytes per cycle) are 1.x's.
+* Spares make up at least 1% of the cells, with every cell within 40 um of a group. SLVT is
+  held to at most 28% of the cells at each level, and RVT and LVT go first.
+
+Budgets at 0.8333 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The rows of section Budgets, worked again with the same flop figures (clock-to-Q about 105 ps
+and setup about 33 ps for an RVT scan flop), with 1.x's figure at 0.9375 ns in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Budget
+   * - Register to register
+     - (105 + L) x 1.05 + 33 + 28 <= 833.3
+     - 667.3 ps before the 5% derate (771.5 ps), L <= 630 ps (730 ps)
+   * - West input pin to first flop
+     - 833.3 - 610 - 28 - 33
+     - 162.3 ps (266.5 ps)
+   * - ``act_ready`` flop to pin
+     - 833.3 - 610 - 28 - 105
+     - 90.3 ps of wire and buffer after clock-to-Q with RVT (194.5 ps)
+   * - AXI inputs to flop
+     - 833.3 - 420 - 28 - 33
+     - 352.3 ps (456.5 ps)
+   * - AXI flop to outputs
+     - 833.3 - 420 - 28 - 105
+     - 280.3 ps (384.5 ps)
+   * - Sideband flop to outputs
+     - 833.3 - 375 - 28 - 105
+     - 325.3 ps (429.5 ps)
+   * - Register port and scan ports
+     - 10,000 - 4,000 - 28
+     - 5,972 ps in each direction (unchanged)
+   * - Slice ports, inside the slice
+     - 833.3 - 560 - 28
+     - 245.3 ps for the pin's own flop (349.5 ps)
+
+Every row on ``clk`` loses the whole 104.2 ps. The slice's constraints keep 560 ps for
+the top's side of each slice port (clock-to-output or setup of the strip register and the route
+to the slice's north edge), which does not shrink with the period.
+
+A stage cut at 1.x's 720 ps is 90 ps over the new bound, which faster cells and placement must
+recover. From 1.x's reports we watch ``m_axi_wready`` through the merge's beat counter (+2.6 ps
+at 0.9375 ns, about -100 ps here), ``act_valid`` to ``u_input.act_ready`` (+80.9 ps at 1.x's
+first placement, about -23 ps), the slice's mixing adder trees and corner turn, and the rate
+loop, which may use up to its bound of 7 cycles. ``act_data`` to the input flops has no logic to
+remove, so placement, port buffers and clock arrival close it.
+
+Sources of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade is selected at build time. ``make`` takes ``GRADE=1200`` beside ``LEVEL`` and names
+the level ``LEVEL_1200``, with its own build folders, design file, settings file
+``flow/LEVEL_1200.mk`` (read after 1.x's, with only what differs) and sign-off configuration.
+``designs/atsugi_fmc_1200.json`` serves both revisions of the grade's top.
+
+The functional constraints ``constraints/LEVEL_1200_func.sdc`` are written from 1.x's by
+``scripts/grade_constraints``. It changes only the core clock and the bounds of one period (the
+register-port crossings and the reset assertion), and it refuses a file in which the period
+stands in any other line, because such a figure would be a budget.
+``make check-grade-constraints`` compares the committed copies with the generator's output. The
+``shift`` constraints are 1.x's.
+
+The RTL is release 1.2's, unchanged. The slice is built from the files in ``rtl/``, and the top
+takes metal revision 1's register block from the patch applied to a copy in the build folder
+(``make eco-m1-sources``), with the testbench and reference model of metal revision 1 beside
+it. A hardened slice takes no parameter from the top, and no module is copied per grade. 1.x's
+files are not edited, so the released levels rebuild bit for bit.
+
+If a path report later shows a path that cells and placement cannot close, the RTL change for
+the grade comes as a patch applied to a copy, as metal revision 1 does, with the path report in
+its commit.
+
+The testbench runs 0.8333 ns as 0.834 ns. Against it, the 10.008 ns ``reg_clk`` of
+``commit_traffic`` is 12 x 0.834 ns and keeps one phase for the whole run, so the grade's
+design files run ``commit_traffic`` at 10.006 ns instead, as the clock sweep does.
