@@ -37,13 +37,22 @@ Running
        (see Revision B)
    * - ``make compare-pins``
      - The pin comparison of both revisions, ``doc/pin_comparison.rst``
+   * - ``make eco-m1``
+     - Metal revision 1 of both revisions, laid out on their final databases
+   * - ``make image-revb``
+     - ``doc/images/atsugi_fmc_revb_routed.png``
+   * - ``make cost``
+     - Cells, spares, hold cells, areas and leakage of each final layout
+   * - ``make bench-sweep``
+     - The testbench over seeds and clock periods (*Atsugi-FMC verification*, section Clock
+       sweep)
    * - ``make signoff``
-     - Both levels and revision B to GDS, the sign-off command whole on each, then the own
-       checks and the pin comparison, one line each
+     - Every released level to GDS, the sign-off command whole on each, then the own checks and
+       the pin comparisons, one line each (see Sign-off run)
    * - ``make handoff``
-     - GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions and of the
-       slice in ``build/handoff/``, after ``make signoff``, with every SDC read back at each
-       corner
+     - GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions, of metal
+       revision 1 of each and of the slice in ``build/handoff/``, after ``make signoff``, with
+       every SDC read back at each corner
    * - ``make ci``
      - The slice through placement and equivalence, the top through placement, the own
        checks in ``scripts/`` and the sign-off groups that need no layout
@@ -565,6 +574,31 @@ and the bump rows are placed from an origin (``scripts/bump_map --origin-y``) so
 row crosses the upper banks with VSS over the east column. Sign-off's ``ir`` check on the
 rebuilt layout read 1.59% on VSS with the straps alone, and 1.31% (VDD) and 1.15% (VSS) with
 both (runs revb_exp1 and revb_exp3, ``--only ir``).
+
+Sign-off run
+------------
+
+``make signoff`` rebuilds the slice, revision A and revision B to GDS and runs the ``signoff``
+command whole on each level, the slice first, then revision A, then revision B. The project's
+own checks run beside revision B's sign-off: scan shift on every chain of both levels,
+four-state outputs after reset, the resets from a random start, flat timing of revision A in
+both modes, the floorplan and SLVT rules on the final layouts of both revisions, the rate-loop
+bound and the pin comparison of the two revisions. Flat timing across revision B's hierarchy
+follows revision B's sign-off.
+
+Since metal revision 1 the run also lays out both ECO levels (``make eco-m1``) and signs them off
+after revision B. Their own checks run beside them (the patch's terms, the nets routed again,
+the mask comparison, the spares used, SLVT, four-state, reset start and the pin comparison), and
+scan shift and flat timing of the ECO levels come last. The run prints one line per level and
+per check and ends non-zero on any failure. Only SIGNOFF PASS from the ``signoff`` command counts
+as signed off. The time of each release's run is in ``runs/releases.rst``.
+
+After it, ``make handoff`` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
+both revisions, of metal revision 1 of each and of the slice into ``build/handoff/``, with the
+spare-use table and mask list of each ECO level. Each folder also lists its level's spare
+cells. The SDC files stand alone, with each port delay counted from a named register clock pin,
+and ``make handoff`` reads each of them back at every corner in a fresh timing session with the
+delivered views (*Atsugi-FMC integration notes*, section Hand-off views).
 
 Open items
 ----------

@@ -544,23 +544,45 @@ asynchronous clears is needed on its own.
 Clock sweep
 -----------
 
+The testbench of releases 1.0 to 1.2 ran each run with one seed at the sign-off clocks, and it
+failed on other seeds and other ``clk`` periods. Run r11 traced every failure to the testbench,
+not the design. A commit was judged after the acknowledge had fallen, a reset inside a burst
+waited for bursts that a small budget never makes, and clock edges were counted at the instant
+a reset fell. Two cases, the close race and metal revision 1's error sweeps, counted ``clk``
+edges from a recorded edge and needed the phase to move fast. Each fix has a commit of its own.
+There is no erratum, no design fix and no pending row, and the layouts did not change. The
+failing seeds, the traces and the fixes are in ``runs/r11_bench_sweep.rst``.
+
 ``make bench-sweep`` (``scripts/bench_sweep``) builds the testbench once from release 1.1's
 sources and once from metal revision 1's patched copies, and runs all twelve runs with eight
-seeds each at 21 points: ``clk`` 0.834, 0.86, 0.90, 0.938, 0.95, 1.00 and 1.25 ns against
-``reg_clk`` 9.992, 10.000 and 10.008 ns. The points are named by the periods simulated. Where
-the two periods give fewer than 16 phases of ``reg_clk`` against ``clk`` (0.834 against 10.008,
-and 0.90, 1.00 and 1.25 against 10.000 ns), ``reg_clk`` is moved by 1 ps a half period towards
-10 ns (10.006 and 10.002 ns). Seed ``s`` also starts ``reg_clk`` at phase ``3137 s`` ps modulo its
-period. The testbench prints the phase of every ``COMMIT`` request against ``clk``, and the script
-fails a point where any eighth of the ``clk`` period holds no request, or where a run reports
-other clocks than the point's. It writes ``sweep.csv`` (point, run, seed, outcome) and
-``summary.txt`` in ``build/bench_sweep/full`` and fails on any failing run. CI runs
-``make bench-sweep-ci``: ``clk`` 0.938 against 10.008 ns and 0.834 against 9.992 ns, so both
-directions of drift and the core periods of 1.0667 GHz and 1.2 GHz, with three seeds of every
-run on both sources (144 runs).
+seeds each (the run's own seed ``s``, then ``s + 100`` to ``s + 700``) at 21 points: ``clk``
+0.834, 0.86, 0.90, 0.938, 0.95, 1.00 and 1.25 ns against ``reg_clk`` 9.992, 10.000 and
+10.008 ns. The points are named by the periods simulated. Where the two periods give fewer than
+16 phases of ``reg_clk`` against ``clk`` (0.834 against 10.008, and 0.90, 1.00 and 1.25 against
+10.000 ns), ``reg_clk`` is moved by 1 ps a half period towards 10 ns (10.006 and 10.002 ns).
+This is needed because ``commit_traffic`` and metal revision 1's ``backpressure`` place
+requests in each third of the ``clk`` period, and they fail where the two clocks keep fewer
+phases than that, as at ``clk`` 1.00 ns against ``reg_clk`` 10.000 ns. Seed ``s`` also starts
+``reg_clk`` at phase ``3137 s`` ps modulo its period. The testbench prints the phase of every
+``COMMIT`` request against ``clk``, and the script fails a point where any eighth of the ``clk``
+period holds no request, or where a run reports other clocks than the point's. It writes
+``sweep.csv`` (point, run, seed, outcome) and ``summary.txt`` in ``build/bench_sweep/full`` and
+fails on any failing run. CI runs ``make bench-sweep-ci``: ``clk`` 0.938 against 10.008 ns and
+0.834 against 9.992 ns, so both directions of drift and the core periods of 1.0667 GHz and
+1.2 GHz, with three seeds of every run on both sources (144 runs).
 
-The sweep covers the operating range of *Atsugi-FMC interface*, section *Clocks and resets*,
-at its ends and at five periods between them, with drifting phase. It leaves out:
+In r11 on 5486759 all 4,032 runs pass (two sources, 21 points, twelve runs, eight seeds), and
+the ``COMMIT`` requests of every point cover the whole ``clk`` period. With that testbench,
+``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` and ``gatesim`` pass on all five
+released levels (``--record``). Coverage is 100% of lines and 99.1% of branches at the top
+(100% and 100% at the slice), and mutants 26 of 30 and 20 of 20 at the top (28 of 30 and 16 of
+20 at the slice), with the survivors of r10. ``bench_cycles`` moved from 9,822 to 9,968,
+because ``reg_clk`` now starts at phase 0.
+
+The sweep covers the operating range of *Atsugi-FMC interface*, section *Clocks and resets*
+(``reg_clk`` 10 ns ±0.1% at any phase, ``clk`` 0.8333 to 1.25 ns), at its ends and at five
+periods between them, with drifting phase. The range is functional. Releases 1.0 to 1.2 are
+timed at 0.9375 ns only. The sweep leaves out:
 
 * timing of any kind. The runs have no delays, so a ``reg_clk`` edge is taken one ``clk`` edge
   early or late only at the exact instant of a ``clk`` edge, and the cycle windows of *Commit*
@@ -576,6 +598,9 @@ Not covered
 * ``AXI_ERRORS`` saturation at 65,535 and the wrap of ``TILE_COUNT`` and of the 24-bit tile
   offset need far more tiles than a run can take. A mutant that saturates one count early
   survives.
+* Metal revision 1's ``STATUS.axi_error_seen`` set while ``AXI_ERRORS`` is saturated is not
+  simulated either, since it takes 65,535 error responses. Equivalence covers the ECO netlist
+  there, but not the RTL's own behaviour.
 * The limit of 8 tiles between admission and address issue is not seen at the pins and is not
   checked.
 * An ``INDEX`` read in the very cycle of the index write is not aimed at. Reads during traffic

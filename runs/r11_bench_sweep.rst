@@ -243,8 +243,9 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a clean clone of 7918203, with nothing else running on the 15
-cores: exit 0 in 1,540 s. ``make bench-sweep-ci`` took 182 s of it and passed 144 of 144 runs,
-with all four points covering the ``clk`` period. The same script on 76564e3 took 1,146 s, and
+cores: exit 0 in 1,540 s. ``make bench-sweep-ci`` took 182 s of it (two testbench builds of 108
+and 143 s side by side, then the 144 runs) and passed 144 of 144 runs, with all four points
+covering the ``clk`` period. The same script on 76564e3 took 1,146 s, and
 its sign-off checks took about 200 s less than in this run (``bench`` of the top 66 s against
 98 s, ``mutants`` 168 s against 227 s).
 
