@@ -63,33 +63,42 @@ gds-top: abstract-slice gds-slice
 images: place-slice place-top
 	$(MAKE) LEVEL=fmc_slice picture
 	$(MAKE) LEVEL=atsugi_fmc picture
+path-classes-slice-1200:
+	$(MAKE) GRADE=1200 LEVEL=fmc_slice path-classes
+path-classes-top-1200:
+	$(MAKE) GRADE=1200 LEVEL=atsugi_fmc path-classes
 images-routed: route-slice route-top
 	$(MAKE) LEVEL=fmc_slice picture-routed
 	$(MAKE) LEVEL=atsugi_fmc picture-routed
 
 # SPEED GRADE 1.2 GHZ
-GRADE_1200 := $(MAKE) GRADE=1200
+
+# The grade takes the pins of 1.x's floorplans, which are built first.
+released-floorplans:
+	$(MAKE) LEVEL=fmc_slice build/pnr/fmc_slice/1_floorplan.odb
+	$(MAKE) abstract-slice
+	$(MAKE) LEVEL=atsugi_fmc build/pnr/atsugi_fmc/1_floorplan.odb
 
 synth-slice-1200:
-	$(GRADE_1200) LEVEL=fmc_slice synth
-place-slice-1200:
-	$(GRADE_1200) LEVEL=fmc_slice place
-route-slice-1200:
-	$(GRADE_1200) LEVEL=fmc_slice route
-gds-slice-1200:
-	$(GRADE_1200) LEVEL=fmc_slice gds
-abstract-slice-1200:
-	$(GRADE_1200) LEVEL=fmc_slice abstract
-equivalence-slice-1200:
-	$(GRADE_1200) LEVEL=fmc_slice equivalence-synth equivalence-place
+	$(MAKE) GRADE=1200 LEVEL=fmc_slice synth
+place-slice-1200: released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=fmc_slice place
+route-slice-1200: released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=fmc_slice route
+gds-slice-1200: released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=fmc_slice gds
+abstract-slice-1200: released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=fmc_slice abstract
+equivalence-slice-1200: released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=fmc_slice equivalence-synth equivalence-place
 synth-top-1200: eco-m1-sources
-	$(GRADE_1200) LEVEL=atsugi_fmc synth
-place-top-1200: eco-m1-sources abstract-slice-1200
-	$(GRADE_1200) LEVEL=atsugi_fmc place
-route-top-1200: eco-m1-sources abstract-slice-1200
-	$(GRADE_1200) LEVEL=atsugi_fmc route
-gds-top-1200: eco-m1-sources abstract-slice-1200 gds-slice-1200
-	$(GRADE_1200) LEVEL=atsugi_fmc gds
+	$(MAKE) GRADE=1200 LEVEL=atsugi_fmc synth
+place-top-1200: eco-m1-sources abstract-slice-1200 released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=atsugi_fmc place
+route-top-1200: eco-m1-sources abstract-slice-1200 released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=atsugi_fmc route
+gds-top-1200: eco-m1-sources abstract-slice-1200 gds-slice-1200 released-floorplans
+	$(MAKE) GRADE=1200 LEVEL=atsugi_fmc gds
 
 # The grade's functional constraints are written from release 1.x's, and the committed copies
 # must be those that the generator writes.
@@ -140,7 +149,7 @@ PLACE_SETTINGS := SCAN_CLOCKS LOCKUP_LATCH PLACE_DENSITY SETUP_MARGIN SLEW_MARGI
 	MACRO_HALO SPARE_MIX SPARE_TIE SPARE_RADIUS SPARE_SHARE SPARE_CLOCK SPARE_NORTH_RESERVE
 CTS_SETTINGS := REPAIR_CORNERS MACRO_CLOCK_PINS CLOCK_TAP_BUFFER CLOCK_DELAY_MATCH CLOCK_DELAY_BUFFER \
 	CLOCK_DELAY_TOLERANCE SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
-ROUTE_SETTINGS := REPAIR_CORNERS SLEW_MARGIN MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+ROUTE_SETTINGS := REPAIR_CORNERS SLEW_MARGIN MIN_CLOCK_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_CELLS $(GRADE_ROUTE_SETTINGS)
 FINAL_SETTINGS := REPAIR_CORNERS FILL_CELLS PHYSICAL_CELLS
 
 # Stages behind the clock tree time slow and fast together and read the SDC with the tree built.
@@ -168,7 +177,7 @@ endef
 
 STAGE_SCRIPTS := libraries.tcl read_stage.tcl save_stage.tcl layer_rc.tcl
 
-$(eval $(call stage,1_floorplan,$(SYNTH_DIR)/netlist.hash,$(NETLIST),floorplan_$(LEVEL).tcl,$(FLOORPLAN_SETTINGS),$(STAGE_SCRIPTS) read_design.tcl,$(SLICE_VIEW_FILES)))
+$(eval $(call stage,1_floorplan,$(SYNTH_DIR)/netlist.hash,$(NETLIST),floorplan_$(LEVEL).tcl,$(FLOORPLAN_SETTINGS),$(STAGE_SCRIPTS) read_design.tcl pin_reference.tcl,$(SLICE_VIEW_FILES) $(PIN_REFERENCE_DEF)))
 $(eval $(call stage,2_grid,$(PNR_DIR)/1_floorplan.hash,$(PNR_DIR)/1_floorplan.odb,grid_$(LEVEL).tcl,$(GRID_SETTINGS),$(STAGE_SCRIPTS)))
 $(eval $(call stage,3_scan,$(PNR_DIR)/2_grid.hash,$(PNR_DIR)/2_grid.odb,scan.tcl,$(SCAN_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl))
 $(eval $(call stage,4_place,$(PNR_DIR)/3_scan.hash,$(PNR_DIR)/3_scan.odb,place.tcl,$(PLACE_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl spares.tcl checks.tcl report.tcl))
@@ -182,7 +191,17 @@ $(REPAIR_SDC): $(FUNC_SDC) $(REPAIR_ADDITIONS) $(wildcard flow/$(NAME).mk)
 $(eval $(call stage,5_cts,$(PNR_DIR)/4_place.hash,$(PNR_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS),$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
 $(eval $(call stage,6_groute,$(PNR_DIR)/5_cts.hash,$(PNR_DIR)/5_cts.odb,global_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
 $(eval $(call stage,7_droute,$(PNR_DIR)/6_groute.hash,$(PNR_DIR)/6_groute.odb,detail_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS),$(REPAIR_SDC)))
-$(eval $(call stage,8_final,$(PNR_DIR)/7_droute.hash,$(PNR_DIR)/7_droute.odb,final.tcl,$(FINAL_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl report.tcl,$(REPAIR_SDC)))
+# A level that lists ECO_HOLD_CELLS mends the last hold misses by script on the routed database
+# (flow/eco_timing.tcl) between the route and the final stage.
+ECO_SETTINGS_TIMING := ECO_HOLD_CELLS ECO_HOLD_MARGIN ECO_HOLD_FLOOR ECO_SETUP_MARGIN ECO_ROUNDS
+7_eco_ENV := $(REPAIR_ENV) CORNERS="slow typical fast"
+ifneq ($(ECO_HOLD_CELLS),)
+$(eval $(call stage,7_eco,$(PNR_DIR)/7_droute.hash,$(PNR_DIR)/7_droute.odb,eco_timing.tcl,$(ROUTE_SETTINGS) $(ECO_SETTINGS_TIMING),$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
+FINAL_FROM := 7_eco
+else
+FINAL_FROM := 7_droute
+endif
+$(eval $(call stage,8_final,$(PNR_DIR)/$(FINAL_FROM).hash,$(PNR_DIR)/$(FINAL_FROM).odb,final.tcl,$(FINAL_SETTINGS),$(STAGE_SCRIPTS) scan_chains.tcl report.tcl,$(REPAIR_SDC)))
 
 place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
@@ -254,56 +273,6 @@ doc/images/$(NAME)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(LE
 	STAGE=8_final IMAGE=$(CURDIR)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_DENSITY=0 IMAGE_WIRES=1 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/picture_routed.log; exit 1; }
-
-# CI
-# The slice runs through placement and equivalence, the top through synthesis, and both levels
-# through the sign-off groups that need no layout and the early constraint checks. The bench
-# then runs at two core clock periods against a drifting register clock (bench-sweep-ci).
-SIGNOFF_OUT := build/signoff/ci
-
-ci:
-	$(MAKE) LEVEL=fmc_slice place equivalence-place
-	$(MAKE) place-top
-	$(MAKE) ci-checks
-	$(MAKE) ci-signoff
-	$(MAKE) bench-sweep-ci
-
-ci-checks:
-	python3 -m pytest -q model
-	$(MAKE) eco-m1-model-tests
-	scripts/test_checks
-	scripts/check_floorplan slice build/pnr/fmc_slice/4_place.def --spares build/pnr/fmc_slice/spares.txt
-	scripts/check_floorplan top build/pnr/atsugi_fmc/4_place.def --spares build/pnr/atsugi_fmc/spares.txt
-	scripts/check_slvt build/pnr/fmc_slice/4_place.def
-	scripts/check_slvt build/pnr/atsugi_fmc/4_place.def
-
-# Metal revision 1 of both revisions has one RTL and one bench, the patched copies, so CI runs
-# bench and mutants on revision A's ECO configuration alone and lock on both. A run where lock
-# finds no locked limits to compare judges nothing and fails, so revision B's run adds the
-# design check, which takes seconds.
-ci-signoff: eco-m1-sources
-	signoff run signoff/fmc_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/fmc_slice
-	signoff run signoff/atsugi_fmc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc
-	signoff run signoff/atsugi_fmc_m1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/atsugi_fmc_m1
-	signoff run signoff/atsugi_fmc_revb_m1.toml --only lock,design --out $(SIGNOFF_OUT)/atsugi_fmc_revb_m1
-	signoff run signoff/fmc_slice.toml --early build/pnr/fmc_slice/4_place.def --out $(SIGNOFF_OUT)/fmc_slice_early
-	signoff run signoff/atsugi_fmc.toml --early build/pnr/atsugi_fmc/4_place.def --out $(SIGNOFF_OUT)/atsugi_fmc_early
-
-# BENCH SWEEP
-# Every run of the bench, on release 1.1's sources and on metal revision 1's, at core clock
-# periods from 0.834 to 1.25 ns against register clock periods of 9.992, 10.000 and 10.008 ns,
-# with eight seeds each. The COMMIT requests of each point must fall into every eighth of the
-# core clock period.
-BENCH_SWEEP_JOBS ?= $(shell nproc)
-
-bench-sweep: eco-m1-sources
-	scripts/bench_sweep --out build/bench_sweep/full -j $(BENCH_SWEEP_JOBS)
-
-# CI runs core clock periods of 0.938 and 0.834 ns against register clock periods of 10.008 and
-# 9.992 ns, so the register clock drifts both ways, with three seeds of every run on both sources.
-bench-sweep-ci: eco-m1-sources
-	scripts/bench_sweep --points 0.938/10.008,0.834/9.992 --seeds 3 --sources 1.1,m1 --out build/bench_sweep/ci \
-		-j $(BENCH_SWEEP_JOBS)
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
@@ -401,3 +370,6 @@ include mk/revision_b.mk mk/handoff.mk
 include mk/eco.mk
 include mk/eco_layout.mk mk/eco_checks.mk
 include flow/path_classes.mk
+include mk/released.mk
+include mk/grade_checks.mk
+include mk/ci.mk

@@ -27,3 +27,50 @@ export CLOCK_TAP_BUFFER := BUFx4_ASAP7_75t_L
 # HOOKS
 # The stages take the hooks of the grade, which add the layout tool's effort to 1.x's.
 GRADE_STAGE_HOOKS := $(CURDIR)/tools/hooks_1200
+
+# INPUT PATHS
+# The west inputs' window between setup at SS and hold at FF was 6 ps short at act_ready and
+# 1 to 20 ps wide at the data registers at sign-off (run g4). SLVT capture flops widened the
+# data registers' windows to 8 ps and more (run g5), and the cells before them follow, since an
+# SLVT cell's delay at SS is 1.65 times that at FF against 1.9 for RVT.
+export INPUT_REGISTER_PORTS := act_valid act_last act_data*
+export INPUT_REGISTER_VT := SL
+GRADE_ROUTE_SETTINGS := INPUT_REGISTER_PORTS INPUT_REGISTER_VT
+
+# HOLD REPAIR
+# Sign-off read hold 1.7 to 2.3 ps below the flow's final slack at the west inputs (runs g4 and
+# g5), where 1.x's longer RVT tree read 9.6 ps below. SLVT delay cells give hold delay at FF for
+# the least delay at SS.
+export HOLD_MARGIN := 4
+export HOLD_CELLS := HB*_ASAP7_75t_SL
+
+# REVISION B
+# Revision B of the grade is laid out from revision A of the grade, against the grade's
+# configurations. Its repair aims at the grade's hold margin, measured on revision A.
+REVA_CONFIG := signoff/atsugi_fmc_1200.toml
+REVB_CONFIG := signoff/atsugi_fmc_revb_1200.toml
+REVB_HOLD_MARGIN := 4
+# The grade's revisions include limits files of their own, so the include line differs.
+REVB_SHARED_FROM := 2
+
+# LAST HOLD MISSES
+# Sign-off read hold 3.6 to 6.1 ps short at SS, TT and FF at act_ready alone, with 18 ps of setup
+# left there (run g6). The repair before saw setup tighter on its own extraction and left it. A
+# scripted stage mends such ends with one delay cell each, at all three corners. Its own full
+# extraction read hold at act_ready within 0.2 ps of sign-off but setup 8.4 ps below it (run g7),
+# so its setup margin stands 8.4 ps under the 2 ps that sign-off should keep. Sign-off then read
+# hold 5.0 ps below this stage's figure at one data register (pin_data[58], 4.9 ps here against
+# -0.1 at sign-off, run g8), so the hold margin stands at 7 ps. Where no cell reaches it, as at act_ready, whose hold sign-off read within 0.2 ps of
+# this stage, the cell that lifts hold most is taken, and up to three cells an end go in so
+# that revision B's act_ready, 13.4 ps short at SS (run g11), can take one on each of its
+# fast branches. An end is mended once it is over 2 ps.
+export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL
+export ECO_HOLD_MARGIN := 7
+export ECO_HOLD_FLOOR := 2
+export ECO_ROUNDS := 3
+export ECO_SETUP_MARGIN := -6.4
+
+# PINS
+# Every pin takes the layer, place and shape of 1.x's revision A, so that the grade drops into
+# either chip floorplan.
+export PIN_REFERENCE_DEF := build/pnr/atsugi_fmc/1_floorplan.def

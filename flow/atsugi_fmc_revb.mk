@@ -4,6 +4,10 @@
 REVA_DIR ?= build/pnr/atsugi_fmc
 SLICE_DIR ?= build/pnr/fmc_slice
 REVB_DIR ?= build/pnr/atsugi_fmc_revb
+REVA_CONFIG ?= signoff/atsugi_fmc.toml
+REVB_CONFIG ?= signoff/atsugi_fmc_revb.toml
+# The configurations are compared from this line on.
+REVB_SHARED_FROM ?= 1
 
 # OUTLINE
 # The die loses NORTH_RESERVE of revision A's height along the north edge (flow/atsugi_fmc.mk),
@@ -19,7 +23,7 @@ REVB_PLACE_SETTINGS := SLEW_MARGIN SLVT_SHARE_LIMIT MACRO_ORIENTATIONS
 # Sign-off read hold 11 ps below the flow's final slack at the data inputs of the index memory
 # (-0.9 ps at FF against +10.3 with the top's 10 ps margin, run revb_r3), so revision B's repair
 # behind the tree aims 12 ps above zero (+4.6 ps at sign-off, run revb_t3_slack).
-REVB_HOLD_MARGIN := 12
+REVB_HOLD_MARGIN ?= 12
 
 # GRID
 # Over the memories M7 straps stand at a quarter of the core pitch, so that each upper FIFO bank,

@@ -140,4 +140,5 @@ for {set x [expr {$margin + $::env(M7_STRAP_OFFSET)}]} {$x < $die_width} {set x 
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 {*}$excluded
 
+source $::env(FLOW_DIR)/pin_reference.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

@@ -80,4 +80,5 @@ set_io_pin_constraint -region top:$west_end-$east_start \
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
     -corner_avoidance 2
 
+source $::env(FLOW_DIR)/pin_reference.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

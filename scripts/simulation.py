@@ -8,16 +8,17 @@ import cell_models
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPOSITORY = os.path.dirname(HERE)
+DESIGN = os.path.join("designs", "atsugi_fmc.json")
 
 
 class CannotCheck(Exception):
     pass
 
 
-def design_files(replacements):
+def design_files(replacements, description=DESIGN):
     """The RTL of the top in order, with copies standing in for some files."""
     try:
-        with open(os.path.join(REPOSITORY, "designs", "atsugi_fmc.json")) as handle:
+        with open(os.path.join(REPOSITORY, description)) as handle:
             design = json.load(handle)
     except (OSError, ValueError) as error:
         raise CannotCheck(f"cannot read the design description: {error}")

@@ -1,0 +1,139 @@
+source $::env(FLOW_DIR)/read_stage.tcl
+
+# EXTRACTED WIRES
+# Sign-off times hold at SS, TT and FF, each alone, and the repair before this stage saw SS and
+# FF together on its own selective extraction. This stage reads all three corners on a full
+# extraction of the routed design.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS)/$::env(STAGE)_start.spef
+foreach corner $corners {
+    read_spef -corner $corner $::env(RESULTS)/$::env(STAGE)_start.spef
+}
+set_propagated_clock [all_clocks]
+
+proc endpoint_slack {pin delay} {
+    set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# HOLD CELLS AT THE LAST ENDS
+# Each end under the hold margin gets the smallest delay cell that lifts hold over the margin
+# and leaves setup over its own margin at every corner, tried and taken back one at a time. An
+# end that no cell mends stays as it is and is listed.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_floor $::env(ECO_HOLD_FLOOR)
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+}
+set ends [lsort -unique $ends]
+puts "eco: [llength $ends] ends under a hold margin of $hold_margin ps"
+
+# The candidate places are the input pins along the end's worst hold path, from the end back to
+# the port or register that starts it, so that the delay can go on a branch that the end's
+# setup path does not share. Every end behind a candidate pin must keep its setup margin. A
+# frozen cell keeps its logic, and only the net at its pin gets the delay cell, as hold repair
+# does there.
+proc hold_path_loads {pin} {
+    set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+    set loads {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} {
+            continue
+        }
+        lappend loads $point_pin
+    }
+    return [lreverse $loads]
+}
+
+proc insert_hold_cell {master load inst location index} {
+    set frozen [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    unset_dont_use $master
+    insert_buffer -buffer_cell $master -load_pins $load -location $location \
+        -buffer_name eco_hold_$index -net_name eco_hold_$index
+    set_dont_use $master
+    $inst setDoNotTouch $frozen
+}
+
+proc worst_setup_behind {load} {
+    set worst 1e9
+    foreach end [get_fanout -from $load -endpoints_only] {
+        if {[get_property $end is_port] && [get_property $end direction] eq "input"} {
+            continue
+        }
+        set worst [expr {min($worst, [endpoint_slack $end max])}]
+    }
+    return $worst
+}
+
+set mended 0
+set index 0
+foreach end $ends {
+    set pin [get_pins $end]
+    set before_hold [endpoint_slack $pin min]
+    set before_setup [endpoint_slack $pin max]
+    set hold $before_hold
+    set taken {}
+    # A round that reaches no margin keeps the cell that lifts hold most, and the next round
+    # goes on from there, up to ECO_ROUNDS cells an end.
+    for {set round 0} {$round < $::env(ECO_ROUNDS) && $hold < $hold_margin} {incr round} {
+        set best [list $hold]
+        foreach load [hold_path_loads $pin] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+            set location [lmap coordinate [$inst getLocation] {expr {$coordinate / 1000.0}}]
+            foreach master $::env(ECO_HOLD_CELLS) {
+                begin_trial
+                insert_hold_cell $master $load $inst $location $index
+                set trial_hold [endpoint_slack $pin min]
+                set trial_setup [worst_setup_behind $load]
+                end_trial -undo
+                puts [format "eco: %s before %s with %s, hold %.1f ps, setup behind %.1f ps" $end \
+                    [get_full_name $load] $master $trial_hold $trial_setup]
+                if {$trial_setup < $setup_margin} {
+                    continue
+                }
+                # The smallest cell that reaches the margin wins, else the one that lifts hold most.
+                set reaches [expr {$trial_hold >= $hold_margin}]
+                set best_reaches [expr {[lindex $best 0] >= $hold_margin}]
+                if {($reaches && !$best_reaches) || (!$reaches && !$best_reaches && $trial_hold > [lindex $best 0] + 0.5)} {
+                    set best [list $trial_hold $master $load $inst $location]
+                }
+            }
+        }
+        if {[llength $best] == 1} {
+            break
+        }
+        lassign $best hold master load inst location
+        insert_hold_cell $master $load $inst $location $index
+        set hold [endpoint_slack $pin min]
+        lappend taken "$master before [get_full_name $load]"
+        incr index
+    }
+    if {$hold >= $hold_floor && [llength $taken]} {
+        incr mended
+    }
+    puts [format "eco: %s %s, hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" $end \
+        [expr {[llength $taken] ? "takes [join $taken {, }]" : "left"}] $before_hold $hold $before_setup [endpoint_slack $pin max]]
+}
+puts "eco: $mended of [llength $ends] ends reach the floor of $hold_floor ps with new cells"
+
+# ROUTE THE CHANGE
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(RESULTS)/$::env(STAGE)_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/save_stage.tcl
