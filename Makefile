@@ -193,7 +193,7 @@ $(eval $(call stage,6_groute,$(PNR_DIR)/5_cts.hash,$(PNR_DIR)/5_cts.odb,global_r
 $(eval $(call stage,7_droute,$(PNR_DIR)/6_groute.hash,$(PNR_DIR)/6_groute.odb,detail_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS),$(REPAIR_SDC)))
 # A level that lists ECO_HOLD_CELLS mends the last hold misses by script on the routed database
 # (flow/eco_timing.tcl) between the route and the final stage.
-ECO_SETTINGS_TIMING := ECO_HOLD_CELLS ECO_HOLD_MARGIN ECO_HOLD_FLOOR ECO_SETUP_MARGIN ECO_ROUNDS
+ECO_SETTINGS_TIMING := ECO_HOLD_CELLS ECO_HOLD_MARGIN ECO_HOLD_FLOOR ECO_SETUP_MARGIN ECO_ROUNDS ECO_SMALLEST_DELAY
 7_eco_ENV := $(REPAIR_ENV) CORNERS="slow typical fast"
 ifneq ($(ECO_HOLD_CELLS),)
 $(eval $(call stage,7_eco,$(PNR_DIR)/7_droute.hash,$(PNR_DIR)/7_droute.odb,eco_timing.tcl,$(ROUTE_SETTINGS) $(ECO_SETTINGS_TIMING),$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
@@ -314,6 +314,7 @@ signoff:
 	$(MAKE) revb
 	$(MAKE) eco-m1-sources synth-m1
 	$(MAKE) eco-m1
+	$(MAKE) check-released-gds
 	@mkdir -p build/signoff $(CHECKS_DIR); \
 	rm -f $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt $(CHECKS_DIR)/eco_checks.txt; \
 	status=0; \
@@ -333,6 +334,33 @@ signoff:
 	cat $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
 	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(SIGNOFF_LATE_CHECKS)) \
 		|| status=1; \
+	$(MAKE) signoff-1200 || status=1; \
+	exit $$status
+
+# SIGN-OFF OF THE 1.2 GHZ GRADE
+# The grade's slice is signed off first, because the tops' runs read it. Both revisions of the
+# grade are independent of each other once laid out, so their runs go side by side at
+# SIGNOFF_JOBS_1200 jobs each, and the grade's own checks follow.
+SIGNOFF_JOBS_1200 := 6
+signoff_level_1200 = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS_1200) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
+	> build/signoff/$1_full.log 2>&1; \
+	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/$1_full.log | tail -1); \
+	echo "$1: $${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_levels_1200.txt; \
+	test "$$verdict" = "SIGNOFF PASS"
+
+signoff-1200:
+	$(MAKE) gds-slice-1200 abstract-slice-1200 gds-top-1200
+	$(MAKE) revb-1200
+	@mkdir -p build/signoff $(CHECKS_DIR); \
+	rm -f $(CHECKS_DIR)/signoff_levels_1200.txt; \
+	status=0; \
+	$(call signoff_level_1200,fmc_slice_1200) || status=1; \
+	( $(call signoff_level_1200,atsugi_fmc_1200) ) & top_a=$$!; \
+	( $(call signoff_level_1200,atsugi_fmc_revb_1200) ) & top_b=$$!; \
+	wait $$top_a || status=1; \
+	wait $$top_b || status=1; \
+	$(MAKE) grade-checks || status=1; \
+	cat $(CHECKS_DIR)/signoff_levels_1200.txt; \
 	exit $$status
 
 # Floorplan and threshold-voltage rules on the final layouts. Revision A's outline is judged with

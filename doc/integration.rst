@@ -525,6 +525,28 @@ files, from the mask comparison of the ECO layouts whose SHA-256 the release rec
 So 12 masks change in each revision (six metal and six via layers), and the base layers, M1
 and everything above M7 are reused.
 
+Speed grades
+------------
+
+The block comes in two speed grades with one register map, one function and one set of ports.
+A chip picks the grade by the instance it places: ``atsugi_fmc`` or ``atsugi_fmc_revb`` for the
+1.0667 GHz grade (LPDDR5X-8533), ``atsugi_fmc_1200`` or ``atsugi_fmc_revb_1200`` for the 1.2 GHz
+grade (LPDDR5X-9600), each revision for its chip floorplan. Software cannot tell the grades
+apart, because ``REVISION`` names the register map and reads 1 in both.
+
+At the ports the grades differ only in the clock. Outline, pin names, layers and coordinates of
+each revision are those of 1.x's same revision (the floorplans take every pin from 1.x's, and
+``make check-pins-1200`` compares them), and the port budgets (610, 420, 375 ps and 4.0 ns) are
+the same absolute figures. ``clk`` runs at 0.8333 ns in the 1.2 GHz grade, and the budgets
+count from the mean clock arrival at the port registers as in 1.x. The power grid inside the
+block is 1.x's, with the same straps, pitches and via arrays, and the bump map is the chip's and
+unchanged. The grade draws more current at its higher clock, so its static drop is judged
+against its own shares of the 2.5% (0.60% in the slice, 1.90% at the top).
+
+Inside, the grade differs from 1.x in its timing cells: an LVT clock tree at the top, SLVT
+cells on the west input paths and SLVT delay cells for hold (the grade's settings files
+``flow/fmc_slice_1200.mk`` and ``flow/atsugi_fmc_1200.mk``).
+
 Hand-off views
 --------------
 

@@ -913,7 +913,10 @@ The RTL is release 1.2's, unchanged. The slice is built from the files in ``rtl/
 takes metal revision 1's register block from the patch applied to a copy in the build folder
 (``make eco-m1-sources``), with the testbench and reference model of metal revision 1 beside
 it. A hardened slice takes no parameter from the top, and no module is copied per grade. 1.x's
-files are not edited, so the released levels rebuild bit for bit.
+sources, constraints and settings are not edited. The steps that the grade adds to the flow's
+scripts (faster cells on the west input paths, pins from another layout, the hold stage) act
+only where the grade's settings name them, and ``make check-released-gds`` compares the five
+released GDS files with run r10's hashes.
 
 If a path report later shows a path that cells and placement cannot close, the RTL change for
 the grade comes as a patch applied to a copy, as metal revision 1 does, with the path report in
@@ -922,3 +925,14 @@ its commit.
 The testbench runs 0.8333 ns as 0.834 ns. Against it, the 10.008 ns ``reg_clk`` of
 ``commit_traffic`` is 12 x 0.834 ns and keeps one phase for the whole run, so the grade's
 design files run ``commit_traffic`` at 10.006 ns instead, as the clock sweep does.
+
+Trial and closure
+~~~~~~~~~~~~~~~~~
+
+At placement both levels met the grade's clock with 1.x's settings (slice +72.4 ps, revision A
++46.4 ps with ideal clocks), so no unit needed new RTL. Behind the clock tree the west inputs
+failed, by 52 ps. Their window between setup at SS and hold at FF is narrow, because a port
+budget counts from the mean clock arrival through a reference pin and the derates fall on two
+whole trees. We close it with an LVT tree at the top, SLVT cells from the west inputs to their
+registers, SLVT delay cells and a scripted hold stage on the routed database. The runs, their
+figures and what is still open are in the run record of the grade (``runs/g1_grade_closure.rst``).

@@ -68,6 +68,8 @@ export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t
 export ECO_HOLD_MARGIN := 7
 export ECO_HOLD_FLOOR := 2
 export ECO_ROUNDS := 3
+# The smallest delay cell adds about 18 ps at SS.
+export ECO_SMALLEST_DELAY := 18
 export ECO_SETUP_MARGIN := -6.4
 
 # PINS

@@ -80,6 +80,12 @@ foreach end $ends {
     set before_setup [endpoint_slack $pin max]
     set hold $before_hold
     set taken {}
+    # An end over the floor whose setup leaves no room for the smallest cell is left untried, to
+    # keep the stage short.
+    if {$hold >= $hold_floor && $before_setup < $setup_margin + $::env(ECO_SMALLEST_DELAY)} {
+        puts [format "eco: %s left untried, hold %.1f ps, setup %.1f ps" $end $hold $before_setup]
+        continue
+    }
     # A round that reaches no margin keeps the cell that lifts hold most, and the next round
     # goes on from there, up to ECO_ROUNDS cells an end.
     for {set round 0} {$round < $::env(ECO_ROUNDS) && $hold < $hold_margin} {incr round} {

@@ -441,3 +441,83 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - unchanged
      - unchanged
      - ``r11_bench_sweep.rst``
+   * - g1
+     - ``fmc_slice_1200``, ``atsugi_fmc_1200``
+     - trial at the grade's constraints with 1.x's settings, placement and flow's final stage
+     - +72.4 slice, +46.4 top (placement); -52.4 top (flow final)
+     - 0 / -5,795
+     - +1.3 (flow)
+     - 0
+     - not checked
+     - not recorded
+     - ``g1_grade_closure.rst``
+   * - g4
+     - ``atsugi_fmc_1200``
+     - LVT clock tree at the top, high effort; sign-off ``slack,clocks``
+     - -22.3
+     - -172.5
+     - -1.5 (FF)
+     - 0
+     - not checked
+     - not recorded
+     - ``g1_grade_closure.rst``
+   * - g5
+     - ``atsugi_fmc_1200``
+     - SLVT flops behind the west inputs; sign-off ``slack,clocks``
+     - -21.5
+     - -108.5
+     - -4.6 (FF)
+     - 0
+     - not checked
+     - not recorded
+     - ``g1_grade_closure.rst``
+   * - g6
+     - ``atsugi_fmc_1200``
+     - SLVT cells on the west input paths, SLVT delay cells, hold margin 4; sign-off ``slack,clocks``
+     - met
+     - 0
+     - -6.1 (FF)
+     - 0
+     - not checked
+     - not recorded
+     - ``g1_grade_closure.rst``
+   * - g8
+     - ``atsugi_fmc_1200``
+     - scripted hold stage on the routed database; sign-off ``slack,clocks,electrical``
+     - +1.1
+     - 0
+     - -0.1 (FF)
+     - 0
+     - not checked
+     - not recorded
+     - ``g1_grade_closure.rst``
+   * - g10
+     - ``atsugi_fmc_1200``
+     - hold stage margin 7 ps; sign-off ``slack,clocks``
+     - met (48 of 48)
+     - 0
+     - met
+     - 0
+     - not checked
+     - not recorded
+     - ``g1_grade_closure.rst``
+   * - s1
+     - ``fmc_slice_1200``
+     - whole sign-off run on the grade's own pins, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - not recorded
+     - ``g1_grade_closure.rst``
+   * - g11
+     - ``atsugi_fmc_1200``
+     - pins of 1.x; whole sign-off run
+     - -5.3
+     - -37.9
+     - met
+     - 0
+     - see record
+     - not recorded
+     - ``g1_grade_closure.rst``

@@ -99,19 +99,33 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes and places the slice and the top, proves the placed slice equal to the RTL and
-runs the model's self-tests (1.1's and metal revision 1's) and the floorplan and SLVT checks.
-The sign-off command then runs `lock`, `design`, `bench` and `mutants` and its early constraint
-checks on the slice and the top, the same four checks on `atsugi_fmc_m1`, and `lock` and
-`design` on `atsugi_fmc_revb_m1`, which has the same RTL and bench. Last, `make bench-sweep-ci`
-runs 144 runs of the bench sweep. `.ci/run` with an empty HOME exited 0 in 26 minutes (1,540 s)
-on 15 cores on a clean clone of `7918203` (`runs/r11_bench_sweep.rst`, section CI).
+It runs its parts side by side, each with its own log in `build/ci/`, and prints a part's log
+in full when that part fails. For both grades it places the slice and the top, proves the placed
+slice equal to the RTL and holds both placed layouts to the floorplan and SLVT rules, and it
+synthesizes metal revision 1's top. The sign-off command runs `lock`, `design`, `bench`,
+`coverage` and `mutants` on `fmc_slice`, `atsugi_fmc`, `atsugi_fmc_m1`, `fmc_slice_1200` and
+`atsugi_fmc_1200`, and `lock` and `design` on `atsugi_fmc_revb_m1` and `atsugi_fmc_revb_1200`,
+which share their design files, and so their RTL, bench and clocks, with `atsugi_fmc_m1` and
+`atsugi_fmc_1200`. `atsugi_fmc_1200` has metal revision 1's RTL and bench but runs them at
+0.8333 ns, so its checks are not left out. The early constraint checks run on all eight levels,
+on the placed DEF of each slice and revision A and on the synthesized netlist of revision B and
+metal revision 1, which CI does not lay out. The model's self-tests, the own checks'
+self-tests, the comparison of the grade's constraints with their generator and the bench
+sweep's 144 runs complete it. Gate-level simulation and every check of a routed layout are left
+to the whole sign-off runs. `.ci/run` with an empty HOME exited 0 in 23 minutes (1,373 s) on a
+clean clone of `763b3e1` with the CI changes applied, while other runs took about a third of the
+15 cores. Its parts took 13,500 core-seconds, so CI needs at least 15 minutes on 15 cores, and
+its own time-out is 40 minutes.
 
 The sign-off run is `make signoff`, and `make handoff` writes the delivered views after it
 ([*Atsugi-FMC flow*](doc/flow.rst), section Sign-off run). Only SIGNOFF PASS from the `signoff`
 command counts as signed off. The other targets, `make bench-sweep` and `make cost` among them,
 are listed in the same document, section Running. The 1.2 GHz levels build with `GRADE=1200`
-beside `LEVEL`, or with the targets that end in `-1200` (`synth-slice-1200` to `gds-top-1200`).
+beside `LEVEL`, or with the targets that end in `-1200` (`synth-slice-1200` to `gds-top-1200`,
+and `revb-1200`). `make signoff` ends with `make signoff-1200`, which lays out the grade's
+three levels, signs them off (the slice first, then both revisions side by side) and runs the
+grade's own checks (`make grade-checks`). `make check-released-gds` compares the five released
+GDS files with run r10's hashes, and `make signoff` runs it before any sign-off run.
 
 ## Open items
 
