@@ -54,8 +54,12 @@ Running
        revision 1 of each and of the slice in ``build/handoff/``, after ``make signoff``, with
        every SDC read back at each corner
    * - ``make ci``
-     - The slice through placement and equivalence, the top through placement, the own
-       checks in ``scripts/`` and the sign-off groups that need no layout
+     - Both grades side by side: each slice through placement and equivalence, each top through
+       placement, the floorplan and SLVT rules, the own checks' self-tests, the sign-off groups
+       that need no layout, the early checks of all eight levels and the bench sweep's subset
+   * - ``make signoff-1200``
+     - The 1.2 GHz grade's three levels to GDS, the sign-off command whole on each and the
+       grade's own checks (``make grade-checks``)
 
 Every target of the top needs the slice views, so it routes the slice first. Any stage can also
 be asked for by its file, as in ``make LEVEL=atsugi_fmc build/pnr/atsugi_fmc/6_groute.odb``.
