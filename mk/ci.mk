@@ -64,7 +64,8 @@ ci-flow:
 		$(MAKE) -j1 place-top; \
 		$(MAKE) -j1 synth-m1)
 
-ci-flow-1200:
+# The grade's floorplans take their pins from 1.x's, so the grade's flow follows 1.x's.
+ci-flow-1200: ci-flow
 	$(call ci_part,flow-1200,\
 		$(MAKE) GRADE=1200 -j1 LEVEL=fmc_slice place equivalence-place; \
 		$(MAKE) GRADE=1200 -j1 LEVEL=fmc_slice abstract; \

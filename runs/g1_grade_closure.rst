@@ -161,3 +161,59 @@ floorplans now take every pin's layer, place and shape from 1.x's floorplans
 Run s1, the slice's first whole sign-off run on its own pins, gave SIGNOFF PASS (28 passed):
 setup +33.1 ps, hold +3.7 ps at FF, clock latency 218.4 ps, static drop 0.457% against 0.60%,
 27.6 mW on the workload at TT, 20,606 cells from synthesis, 23,113 placed.
+
+Run g11, with 1.x's pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 1.x's pins the slice met timing again (flow: setup +28.5 ps, hold +6.2 ps), and the top was
+laid out again with the same settings, then revision B from it. The whole sign-off runs of the
+grade's two revisions give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``atsugi_fmc_1200``
+     - ``atsugi_fmc_revb_1200``
+   * - slack
+     - fail: setup -5.3 ps at ``u_input.pin_data[212]``, 20 ends, -37.9 ps in all; hold met
+     - pass, 48 of 48
+   * - electrical
+     - fail: 15 scan enable pins over their slew limit, worst ``u_slice_3/scan_en`` 0.3535 ns
+       against 0.2669
+     - fail: the same 15 pins, worst 0.3572 ns
+   * - clocks, corners, sdc, constrained, exceptions, grid, ir, power, lvs, routing, equiv,
+       rtl, bench, coverage, gatesim, mutants
+     - pass
+     - pass (mutants, gatesim and the decks as in the run's log)
+
+The 20 data registers that miss setup keep 5 to 9 ps of hold at FF, and their windows are
+11.6 ps and more, so no end lacks room. The hold stage put the delay there against a margin of
+7 ps read on its own extraction, which stands up to 5 ps above sign-off's reading. A setup pass
+in the same stage, which trims the delay cells of ends that miss setup at sign-off while hold
+keeps room, is the next step. The scan enable tree is held at its placed sizes from placement
+on, so no later repair reaches the branch towards ``u_slice_3`` and ``g_drain[3]``.
+
+The project's own checks on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - pins against 1.x (``make check-pins-1200``)
+     - pass: slice 184 pins, both revisions 569 pins, 0 differences
+   * - floorplan and spares (``make check-floorplan-1200``)
+     - pass: revision A 512 spares, farthest cell 28.8 um
+   * - SLVT (``make check-slvt-1200``)
+     - pass: revision A 4.9% (1,331 of 27,095)
+   * - configurations (``make check-configuration-1200``)
+     - pass
+   * - flat timing on the routed netlists and the flow's parasitics
+     - revision A fail, func setup -4.40 ps at SS (hold +3.72 ps at FF); revision B pass,
+       setup +10.49 ps, hold +4.80 ps
+   * - scan shift, four-state, reset start, rate loop
+     - passed on the layouts before the pins were copied and on the RTL; not run again on g11
+
+Not run in this session: ``make signoff`` on a clean checkout, the grade's hand-off views and
+``signoff run --release`` on the grade's levels.

@@ -81,15 +81,15 @@ fmc_slice,wire_length_um,164637
 fmc_slice_1200,bench_act_bytes_per_cycle,32
 fmc_slice_1200,bench_axi_bytes_per_cycle,16
 fmc_slice_1200,bench_cycles,10647
-fmc_slice_1200,cell_area_um2,4129.07
+fmc_slice_1200,cell_area_um2,4112.64
 fmc_slice_1200,core_area_um2,9395.42
 fmc_slice_1200,die_area_um2,9818.83
 fmc_slice_1200,excepted_endpoints,0
 fmc_slice_1200,exceptions,4
-fmc_slice_1200,hold_slack_ns,0.003707
+fmc_slice_1200,hold_slack_ns,0.005312
 fmc_slice_1200,period_ns,0.8333
-fmc_slice_1200,power_mw,27.6194
-fmc_slice_1200,setup_slack_ns,0.033052
+fmc_slice_1200,power_mw,27.4589
+fmc_slice_1200,setup_slack_ns,0.037034
 fmc_slice_1200,synth_cells,20606
 fmc_slice_1200,timed_endpoints,24194
-fmc_slice_1200,wire_length_um,164366
+fmc_slice_1200,wire_length_um,163545
