@@ -521,3 +521,13 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - see record
      - not recorded
      - ``g1_grade_closure.rst``
+   * - s2
+     - ``fmc_slice_1200``
+     - whole sign-off run with 1.x's pins, SIGNOFF PASS
+     - +37.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 4,112.6
+     - ``g1_grade_closure.rst``

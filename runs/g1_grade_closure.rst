@@ -166,8 +166,13 @@ Run g11, with 1.x's pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 With 1.x's pins the slice met timing again (flow: setup +28.5 ps, hold +6.2 ps), and the top was
-laid out again with the same settings, then revision B from it. The whole sign-off runs of the
-grade's two revisions give:
+laid out again with the same settings, then revision B from it. Run s2, the slice's whole
+sign-off run on 1.x's pins, gives SIGNOFF PASS (28 passed): setup +37.0 ps, hold +5.3 ps at FF,
+clock latency 232.4 ps, port registers 14.6 ps from the mean arrival, clock slew 37.7 ps,
+static drop 0.457% against 0.60%, 27.46 mW, 23,029 placed cells, 4,112.6 um2 of cells at 50.1%,
+mutants 28 of 30 and 16 of 20, coverage 100% and 100%, in 27 minutes at 6 jobs beside the
+tops' runs, with a largest process of 5.2 GB. The whole sign-off runs of the grade's two
+revisions give:
 
 .. list-table::
    :header-rows: 1

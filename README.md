@@ -19,18 +19,18 @@ x16 LPDDR5X-9600 channel, has the levels `fmc_slice_1200`, `atsugi_fmc_1200` and
 
 | Figure | Target | 1.0667 GHz slice | 1.0667 GHz revision A | 1.0667 GHz revision B | 1.2 GHz slice | 1.2 GHz revision A | 1.2 GHz revision B |
 |---|---|---|---|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 0.9375 ns (1.2 GHz: 0.8333 ns), setup uncertainty 28 ps | +29.5 ps | +2.6 ps | +13.0 ps | +33.1 ps (s1) | -5.3 ps, open | met, 48 of 48 |
-| Hold, both modes, every corner | 8 ps uncertainty | +4.5 ps | +6.2 ps | +8.9 ps | +3.7 ps (s1) | met | met |
-| Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | from the mean clock arrival | met | met in both modes at every corner | met in both modes at every corner | met (s1) | west inputs 5.3 ps short | met |
-| Port registers from the mean arrival | at most 30 ps (ASAP7) | 8.2 ps | 25.7 ps | 24.3 ps | 12.9 ps (s1) | within 30 ps (clocks pass) | within 30 ps (clocks pass) |
-| Clock slew at TT | at most 60 ps (ASAP7) | 38.4 ps | 38.8 ps | 39.3 ps | 37.6 ps (s1) | within 60 ps | within 60 ps |
-| Static IR drop | slice 0.75%, top 1.75% (1.2 GHz: slice 0.60%, top 1.90%) | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.52% (VDD), 1.40% (VSS) | 0.46% (s1) | within 1.90% (ir pass) | see g11 record |
+| Core clock setup at SS, 0.63 V, 100 C | 0.9375 ns (1.2 GHz: 0.8333 ns), setup uncertainty 28 ps | +29.5 ps | +2.6 ps | +13.0 ps | +37.0 ps | -5.3 ps, open | met, 48 of 48 |
+| Hold, both modes, every corner | 8 ps uncertainty | +4.5 ps | +6.2 ps | +8.9 ps | +5.3 ps | met | met |
+| Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | from the mean clock arrival | met | met in both modes at every corner | met in both modes at every corner | met | west inputs 5.3 ps short | met |
+| Port registers from the mean arrival | at most 30 ps (ASAP7) | 8.2 ps | 25.7 ps | 24.3 ps | 14.6 ps | within 30 ps (clocks pass) | within 30 ps (clocks pass) |
+| Clock slew at TT | at most 60 ps (ASAP7) | 38.4 ps | 38.8 ps | 39.3 ps | 37.7 ps | within 60 ps | within 60 ps |
+| Static IR drop | slice 0.75%, top 1.75% (1.2 GHz: slice 0.60%, top 1.90%) | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.52% (VDD), 1.40% (VSS) | 0.46% | within 1.90% (ir pass) | see g11 record |
 | Outline | slice about square at 47%; top about 2.5:1, channels at most 12 um (1.2 GHz: revision B at most 73,560 um²) | 99.09 x 99.09 um, 50.4% routed | 439.992 x 185.760 um, 2.37:1 | 439.992 x 167.184 um, 2.63:1 | 1.x's, every pin as 1.x's | 1.x's revision A, every pin as 1.x's | 1.x's revision B, every pin as 1.x's |
-| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held, 0 router violations, DRC and LVS clean | same | same | held, DRC and LVS clean (s1) | routing and LVS pass | routing and LVS pass |
+| Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held, 0 router violations, DRC and LVS clean | same | same | held, 0 router violations, DRC and LVS clean | routing and LVS pass | routing and LVS pass |
 | SLVT share | at most 28% per level | 0% | 0% | 0% | 0% | 4.9% | 6.9% |
 | Spare cells | at least 1% of the cells, every cell within 40 um of a group | 256 in 16 groups, 1.08%, farthest cell 24.2 um | 512 in 64 groups, 1.99%, farthest cell 28.9 um | revision A's 512, 1.94%, 28.5 um | 240, 1.04%, farthest cell 25.6 um | 512, 1.95%, farthest cell 28.8 um | revision A's 512, 1.88%, 29.1 um |
 | Hold cells | about one per memory input (160, 670) | 286, 163 at memory inputs | 1,573, 743 at memory inputs | 1,694, 765 at memory inputs | not counted | not counted | not counted |
-| Power on the workload, TT | | 24.6 mW | 173.2 mW with the slices | 173.2 mW | 27.6 mW (s1) | ir and power pass | see g11 record |
+| Power on the workload, TT | | 24.6 mW | 173.2 mW with the slices | 173.2 mW | 27.5 mW | ir and power pass | see g11 record |
 | Size | about 27,000 cells per slice, 16,000 top | 21,180 | 16,368 (101,039 with the slices) | same logic | 20,606 | 16,465 | same logic |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 26 of 30, 20 of 20 | same RTL, 26 of 30, 20 of 20 | 28 of 30, 16 of 20 (CI) | 26 of 30, 20 of 20 (CI) | same RTL |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.1% | same RTL | 100%, 100% (CI) | 100%, 99.1% (CI) | same RTL |
@@ -40,8 +40,7 @@ x16 LPDDR5X-9600 channel, has the levels `fmc_slice_1200`, `atsugi_fmc_1200` and
 
 The 1.0667 GHz columns are from run r8 on `d81823d` (release 1.1, equal in r9 and r10) and the
 metal revision 1 table below from run r10 on `a988208` (release 1.2), and the 1.2 GHz columns
-from run g11, the whole sign-off runs of the layouts of `3e8512f` (s1, the slice's first run,
-on its own pins), with their record in `runs/g1_grade_closure.rst`. Revision A of the 1.2 GHz
+from run g11, the whole sign-off runs of the layouts of `3e8512f` (s2 for the slice, SIGNOFF PASS), with their record in `runs/g1_grade_closure.rst`. Revision A of the 1.2 GHz
 grade misses setup at SS by 5.3 ps at 20 west data registers, and both of its revisions miss
 the slew limit at 15 scan enable pins, so the grade is not signed off (`signoff/pending`). The 1.2 GHz targets follow the grade's
 locked limits (`signoff/fmc_slice_1200.limits.toml`, `signoff/atsugi_fmc_1200.limits.toml` and
@@ -135,7 +134,7 @@ GDS files with run r10's hashes, and `make signoff` runs it before any sign-off 
 `signoff/pending` lists what is open. The 1.2 GHz grade is not signed off: revision A misses
 setup at SS by 5.3 ps at 20 west data registers, both revisions miss the slew limit at 15 scan
 enable pins, and flat timing of revision A misses by 4.4 ps (run g11). The slice of the grade
-passed a whole sign-off run on its own pins (s1). The grade's hand-off views, release record
+passes a whole sign-off run (s2). The grade's hand-off views, release record
 and release runs are not made. The other open items are these:
 
 - **Metal revision 1 tests.** The flag set under a saturated `AXI_ERRORS` is not simulated ([runs/releases.rst](runs/releases.rst), section Open after release 1.2).
