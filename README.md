@@ -22,15 +22,15 @@ x16 LPDDR5X-9600 channel, has the levels `fmc_slice_1200`, `atsugi_fmc_1200` and
 | Core clock setup at SS, 0.63 V, 100 C | 0.9375 ns (1.2 GHz: 0.8333 ns), setup uncertainty 28 ps | +29.5 ps | +2.6 ps | +13.0 ps | +37.0 ps | -5.3 ps, open | met, 48 of 48 |
 | Hold, both modes, every corner | 8 ps uncertainty | +4.5 ps | +6.2 ps | +8.9 ps | +5.3 ps | met | met |
 | Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | from the mean clock arrival | met | met in both modes at every corner | met in both modes at every corner | met | west inputs 5.3 ps short | met |
-| Port registers from the mean arrival | at most 30 ps (ASAP7) | 8.2 ps | 25.7 ps | 24.3 ps | 14.6 ps | within 30 ps (clocks pass) | within 30 ps (clocks pass) |
-| Clock slew at TT | at most 60 ps (ASAP7) | 38.4 ps | 38.8 ps | 39.3 ps | 37.7 ps | within 60 ps | within 60 ps |
-| Static IR drop | slice 0.75%, top 1.75% (1.2 GHz: slice 0.60%, top 1.90%) | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.52% (VDD), 1.40% (VSS) | 0.46% | within 1.90% (ir pass) | see g11 record |
+| Port registers from the mean arrival | at most 30 ps (ASAP7) | 8.2 ps | 25.7 ps | 24.3 ps | 14.6 ps | 14.6 ps | within 30 ps (clocks pass) |
+| Clock slew at TT | at most 60 ps (ASAP7) | 38.4 ps | 38.8 ps | 39.3 ps | 37.7 ps | 44.1 ps | within 60 ps |
+| Static IR drop | slice 0.75%, top 1.75% (1.2 GHz: slice 0.60%, top 1.90%) | 0.41% | 1.53% (VDD), 1.37% (VSS) | 1.52% (VDD), 1.40% (VSS) | 0.46% | 1.69% | see g11 record |
 | Outline | slice about square at 47%; top about 2.5:1, channels at most 12 um (1.2 GHz: revision B at most 73,560 um²) | 99.09 x 99.09 um, 50.4% routed | 439.992 x 185.760 um, 2.37:1 | 439.992 x 167.184 um, 2.63:1 | 1.x's, every pin as 1.x's | 1.x's revision A, every pin as 1.x's | 1.x's revision B, every pin as 1.x's |
 | Routing layers | slices M1-M6, top M1-M7, M8-M9 power | held, 0 router violations, DRC and LVS clean | same | same | held, 0 router violations, DRC and LVS clean | routing and LVS pass | routing and LVS pass |
 | SLVT share | at most 28% per level | 0% | 0% | 0% | 0% | 4.9% | 6.9% |
 | Spare cells | at least 1% of the cells, every cell within 40 um of a group | 256 in 16 groups, 1.08%, farthest cell 24.2 um | 512 in 64 groups, 1.99%, farthest cell 28.9 um | revision A's 512, 1.94%, 28.5 um | 240, 1.04%, farthest cell 25.6 um | 512, 1.95%, farthest cell 28.8 um | revision A's 512, 1.88%, 29.1 um |
 | Hold cells | about one per memory input (160, 670) | 286, 163 at memory inputs | 1,573, 743 at memory inputs | 1,694, 765 at memory inputs | not counted | not counted | not counted |
-| Power on the workload, TT | | 24.6 mW | 173.2 mW with the slices | 173.2 mW | 27.5 mW | ir and power pass | see g11 record |
+| Power on the workload, TT | | 24.6 mW | 173.2 mW with the slices | 173.2 mW | 27.5 mW | 84.6 mW, the slices at their views' power only (estimate) | see g11 record |
 | Size | about 27,000 cells per slice, 16,000 top | 21,180 | 16,368 (101,039 with the slices) | same logic | 20,606 | 16,465 | same logic |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 26 of 30, 20 of 20 | same RTL, 26 of 30, 20 of 20 | 28 of 30, 16 of 20 (CI) | 26 of 30, 20 of 20 (CI) | same RTL |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 99.1% | same RTL | 100%, 100% (CI) | 100%, 99.1% (CI) | same RTL |
