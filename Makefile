@@ -340,7 +340,10 @@ signoff:
 # SIGN-OFF OF THE 1.2 GHZ GRADE
 # The grade's slice is signed off first, because the tops' runs read it. Both revisions of the
 # grade are independent of each other once laid out, so their runs go side by side at
-# SIGNOFF_JOBS_1200 jobs each, and the grade's own checks follow.
+# SIGNOFF_JOBS_1200 jobs each, and the grade's own checks follow. Revision A's whole run took 73
+# minutes at 6 jobs beside revision B's and the slice's, with a largest process of 13.4 GB, and
+# the slice's 27 minutes with 5.2 GB (runs g11 and s2), so both revisions fit side by side in
+# 47 GB on 15 cores.
 SIGNOFF_JOBS_1200 := 6
 signoff_level_1200 = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS_1200) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
 	> build/signoff/$1_full.log 2>&1; \
