@@ -190,13 +190,13 @@ revisions give:
    * - levels
      - fail: the run started while the slice's run s2 was still going and found no finished run
        of the slice on its GDS
-     - see the run's log
+     - fail, as for revision A
    * - clocks, corners, sdc, constrained, exceptions, grid, ir, power, lvs, drc, routing, equiv,
        rtl, bench, coverage, gatesim, mutants, goals
      - pass: clock latency 461.3 ps, port registers 14.6 ps from the mean, clock slew 44.1 ps,
        static drop 1.694% against 1.90%, mutants 26 of 30 and 20 of 20, coverage 100% and
        99.1%, 0 DRC violations; 26 passed in 73 minutes at 6 jobs, largest process 13.4 GB
-     - passed as far as the run had come when this record was written
+     - pass, 28 passed in 70 minutes at 6 jobs (SIGNOFF FAIL on electrical and levels)
 
 The 20 data registers that miss setup keep 5 to 9 ps of hold at FF, and their windows are
 11.6 ps and more, so no end lacks room. The hold stage put the delay there against a margin of

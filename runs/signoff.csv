@@ -63,6 +63,22 @@ atsugi_fmc_revb,setup_slack_ns,0.012967
 atsugi_fmc_revb,synth_cells,16368
 atsugi_fmc_revb,timed_endpoints,24562
 atsugi_fmc_revb,wire_length_um,281993
+atsugi_fmc_revb_1200,bench_act_bytes_per_cycle,32
+atsugi_fmc_revb_1200,bench_axi_bytes_per_cycle,16
+atsugi_fmc_revb_1200,bench_cycles,10647
+atsugi_fmc_revb_1200,cell_area_um2,3967.47
+atsugi_fmc_revb_1200,core_area_um2,72229.1
+atsugi_fmc_revb_1200,die_area_um2,73559.6
+atsugi_fmc_revb_1200,excepted_endpoints,174
+atsugi_fmc_revb_1200,exceptions,10
+atsugi_fmc_revb_1200,hold_slack_ns,0.002548
+atsugi_fmc_revb_1200,max_delays_ns,0.8333
+atsugi_fmc_revb_1200,period_ns,0.8333
+atsugi_fmc_revb_1200,power_mw,84.4015
+atsugi_fmc_revb_1200,setup_slack_ns,0.013251
+atsugi_fmc_revb_1200,synth_cells,16452
+atsugi_fmc_revb_1200,timed_endpoints,24566
+atsugi_fmc_revb_1200,wire_length_um,281374
 atsugi_fmc_revb_m1,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb_m1,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb_m1,bench_cycles,9968

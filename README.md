@@ -19,7 +19,7 @@ x16 LPDDR5X-9600 channel, has the levels `fmc_slice_1200`, `atsugi_fmc_1200` and
 
 | Figure | Target | 1.0667 GHz slice | 1.0667 GHz revision A | 1.0667 GHz revision B | 1.2 GHz slice | 1.2 GHz revision A | 1.2 GHz revision B |
 |---|---|---|---|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 0.9375 ns (1.2 GHz: 0.8333 ns), setup uncertainty 28 ps | +29.5 ps | +2.6 ps | +13.0 ps | +37.0 ps | -5.3 ps, open | met, 48 of 48 |
+| Core clock setup at SS, 0.63 V, 100 C | 0.9375 ns (1.2 GHz: 0.8333 ns), setup uncertainty 28 ps | +29.5 ps | +2.6 ps | +13.0 ps | +37.0 ps | -5.3 ps, open | met, 48 of 48 (SIGNOFF FAIL on scan enable slew) |
 | Hold, both modes, every corner | 8 ps uncertainty | +4.5 ps | +6.2 ps | +8.9 ps | +5.3 ps | met | met |
 | Port budgets (west 610 ps, east 420, north 375, south 4.0 ns) | from the mean clock arrival | met | met in both modes at every corner | met in both modes at every corner | met | west inputs 5.3 ps short | met |
 | Port registers from the mean arrival | at most 30 ps (ASAP7) | 8.2 ps | 25.7 ps | 24.3 ps | 14.6 ps | 14.6 ps | within 30 ps (clocks pass) |
