@@ -121,25 +121,25 @@ module fmc_axi_master (
     end
   end
 
-  // ACCEPTED ADDRESSES
-  // W never leads AW: a burst's beats go out only after its address handshake is counted here.
-  logic [4:0] accepted;
-  logic [4:0] accepted_up;
-  logic [4:0] accepted_down;
-  logic       address_accepted;
+  // QUEUED BURSTS
+  // A burst's beats may go out from the cycle after it is queued, whether or not its address has
+  // been accepted, so W never waits for AWREADY (AXI4, section A3.3.1). The count holds the
+  // queued bursts whose last beat has not been loaded.
+  logic [4:0] queued;
+  logic [4:0] queued_up;
+  logic [4:0] queued_down;
   logic       burst_done;
 
-  assign address_accepted = m_axi_awvalid & m_axi_awready;
-  assign accepted_up = accepted + 5'd1;
-  assign accepted_down = accepted - 5'd1;
+  assign queued_up = queued + 5'd1;
+  assign queued_down = queued - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accepted <= 5'd0;
-    end else if (address_accepted && !burst_done) begin
-      accepted <= accepted_up;
-    end else if (burst_done && !address_accepted) begin
-      accepted <= accepted_down;
+      queued <= 5'd0;
+    end else if (created && !burst_done) begin
+      queued <= queued_up;
+    end else if (burst_done && !created) begin
+      queued <= queued_down;
     end
   end
 
@@ -152,7 +152,7 @@ module fmc_axi_master (
 
   assign final_beat = beat_number == order_length[data_read];
   assign beat_next = final_beat ? 4'd0 : beat_number + 4'd1;
-  assign w_ready_to_load = beat_valid & (accepted != 5'd0);
+  assign w_ready_to_load = beat_valid & (queued != 5'd0);
   assign w_load = w_ready_to_load & (~m_axi_wvalid | m_axi_wready);
   assign beat_pop = w_load;
   assign burst_done = w_load & final_beat;

@@ -12,7 +12,8 @@ module fmc_quantizer (
   output logic             out_valid,
   output logic [5:0]       out_position,
   output logic [4:0]       out_step,
-  output logic [7:0][7:0]  out_code
+  output logic [7:0][7:0]  out_code,
+  output logic             busy          // a pixel is in either stage
 );
 
   // ROW STEP
@@ -134,5 +135,7 @@ module fmc_quantizer (
       out_code     <= code_next;
     end
   end
+
+  assign busy = product_valid || out_valid;
 
 endmodule

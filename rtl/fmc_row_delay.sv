@@ -13,7 +13,8 @@ module fmc_row_delay (
   output logic                out_valid,
   output logic [5:0]          out_position,
   output logic [7:0]          out_sign,
-  output logic [7:0][16:0]    out_magnitude
+  output logic [7:0][16:0]    out_magnitude,
+  output logic                busy              // a pixel is in the line
 );
 
   localparam int DEPTH = 6;
@@ -66,5 +67,7 @@ module fmc_row_delay (
   assign out_position  = position_line[DEPTH-1];
   assign out_sign      = sign_line[DEPTH-1];
   assign out_magnitude = magnitude_line[DEPTH-1];
+
+  assign busy = valid_line != '0;
 
 endmodule

@@ -144,27 +144,25 @@ module fmc_slice #(
     mix_position <= {mix_position[1:0], pixel_count};
   end
 
-  for (genvar group = 0; group < 2; group++) begin : g_group
-    if (group < GROUPS) begin : g_built
-      fmc_mix_group u_mix_group (
-        .clk            (clk),
-        .reset          (reset),
-        .scan_en        (scan_en),
-        .weight_write   (weight_write && cfg_addr_q[2] == group),
-        .weight_row     (cfg_addr_q[1:0]),
-        .weight_data    (cfg_data_q),
-        .rebuild_active (rebuild_active),
-        .rebuild_index  (rebuild_index),
-        .stage_valid    ({mix_valid[1:0], pix_valid_q}),
-        .pixel          (pix_data_q[32*group +: 32]),
-        .coefficient    (coefficient[4*group +: 4])
-      );
-    end else begin : g_absent
-      logic unused_lane;
+  // Both groups are always built: a slice with one group would drop channels 4 to 7.
+  if (GROUPS != 2) begin : g_groups_refused
+    $fatal(1, "fmc_slice: GROUPS is %0d, and only 2 is supported", GROUPS);
+  end
 
-      assign unused_lane = ^pix_data_q[32*group +: 32];
-      assign coefficient[4*group +: 4] = '0;
-    end
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    fmc_mix_group u_mix_group (
+      .clk            (clk),
+      .reset          (reset),
+      .scan_en        (scan_en),
+      .weight_write   (weight_write && cfg_addr_q[2] == group),
+      .weight_row     (cfg_addr_q[1:0]),
+      .weight_data    (cfg_data_q),
+      .rebuild_active (rebuild_active),
+      .rebuild_index  (rebuild_index),
+      .stage_valid    ({mix_valid[1:0], pix_valid_q}),
+      .pixel          (pix_data_q[32*group +: 32]),
+      .coefficient    (coefficient[4*group +: 4])
+    );
   end
 
   // ROW DELAY
@@ -177,6 +175,7 @@ module fmc_slice #(
   logic [5:0]       delayed_position;
   logic [7:0]       delayed_sign;
   logic [7:0][16:0] delayed_magnitude;
+  logic             delay_busy;
 
   fmc_row_delay u_row_delay (
     .clk                (clk),
@@ -192,7 +191,8 @@ module fmc_slice #(
     .out_valid          (delayed_valid),
     .out_position       (delayed_position),
     .out_sign           (delayed_sign),
-    .out_magnitude      (delayed_magnitude)
+    .out_magnitude      (delayed_magnitude),
+    .busy               (delay_busy)
   );
 
   // RATE LOOP
@@ -219,6 +219,7 @@ module fmc_slice #(
   logic [5:0]      code_position;
   logic [4:0]      code_step;
   logic [7:0][7:0] code;
+  logic            quantizer_busy;
 
   fmc_quantizer u_quantizer (
     .clk            (clk),
@@ -233,7 +234,8 @@ module fmc_slice #(
     .out_valid      (code_valid),
     .out_position   (code_position),
     .out_step       (code_step),
-    .out_code       (code)
+    .out_code       (code),
+    .busy           (quantizer_busy)
   );
 
   // CORNER TURN
@@ -305,8 +307,10 @@ module fmc_slice #(
   // IDLE
   logic pipeline_busy;
 
-  assign pipeline_busy = pix_valid_q || mix_valid != 3'd0 || magnitude_valid || early_valid
-                      || delayed_valid || code_valid || pixel_count != 6'd0;
+  // Every stage that can hold a pixel of a tile counts, from the port register to the corner
+  // turn's plane writes, and the packer covers the tile from its last plane write on.
+  assign pipeline_busy = pix_valid_q || mix_valid != 3'd0 || delay_busy || quantizer_busy
+                      || pixel_count != 6'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
