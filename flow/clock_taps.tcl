@@ -30,6 +30,30 @@ proc detach_macro_clocks {} {
 # difference of the two buffers. Hung on a leaf net directly, a memory's pin load broke the
 # clock slew limit on that leaf, and hung on the net above without a buffer it slowed that whole
 # level by up to 100 ps.
+# The nets that a clock reaches through buffers and inverters alone.
+proc clock_tree_nets {root} {
+    set tree [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && [lsearch -exact $tree $next] < 0} {
+                    lappend tree $next
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $tree
+}
+
 proc attach_macro_clocks {detached} {
     set block [ord::get_db_block]
     set leaves {}
@@ -65,7 +89,12 @@ proc attach_macro_clocks {detached} {
         lassign [$first getAvgXY] found x y
         set best $root
         set best_distance inf
+        # Only a leaf of the memory's own clock, behind no clock gate, may feed its tap.
+        set tree [clock_tree_nets $root]
         foreach {inst net} $leaves {
+            if {[lsearch -exact $tree $net] < 0} {
+                continue
+            }
             lassign [$inst getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance < $best_distance} {
