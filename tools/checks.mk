@@ -3,6 +3,11 @@
 # yet. The placed variants stand in until the routed netlists and parasitics exist.
 CHECKS_DIR := build/checks
 CHECK_SIMULATOR := poppy sim --threads 2 --build-threads 2 -f {files} --top {top}
+SLICE_TEST_SIMULATOR := $(CHECK_SIMULATOR)
+# The slice bench also runs in Verilator, which builds each case before running it (about 20 s a case).
+SLICE_TEST_VERILATOR := sh -c "d=$$(dirname {files}); verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	-Werror-USERFATAL -j 2 -Mdir $$d/obj -f {files} --top-module {top} -o sim > $$d/verilator_build.log 2>&1 \
+	|| (grep %Error $$d/verilator_build.log; exit 3) && $$d/obj/sim \"$$@\"" sh
 RESET_START_SIMULATOR := $(CHECK_SIMULATOR) --two-state=random:{seed} --two-state-module {module}
 SCAN_SIMULATOR := poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
 CHECK_TIMER := laypnr -exit -no_splash -threads 2 {script}
