@@ -128,7 +128,8 @@ settings = $(foreach name,$1,$(name)=$($(name)))
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/netlist.hash: FORCE
+# A level's sources may include copies patched from release 1.1's (mk/eco.mk), made first.
+$(SYNTH_DIR)/netlist.hash: $(filter build/eco/m1/%,$(RTL)) FORCE
 	@$(call fingerprint,$@,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) /opt/signoff/sdc.tcl,$(TOOL_VERSIONS) $(LEVEL) $(BLACKBOXES))
 
 $(NETLIST): $(SYNTH_DIR)/netlist.hash
@@ -276,21 +277,18 @@ doc/images/$(NAME)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(LE
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
-# reads the slice's, then revision B, which is laid out from revision A, and metal revision 1 of
-# both last. The project's own checks and the pin comparison of the two revisions read the
-# slice's and revision A's sign-off folders and revision B's layout, so they run beside revision
-# B's sign-off. The checks of metal revision 1 run beside its sign-off runs. Flat timing and scan
-# shift on the final netlists read the parasitics and netlists of those runs, so they run last.
-# Each step prints one line, and the target fails when any of them does.
-SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb atsugi_fmc_m1 atsugi_fmc_revb_m1
+# reads the slice's, then revision B, which is laid out from revision A. The project's own checks
+# and the pin comparison of the two revisions read the slice's and revision A's sign-off folders
+# and revision B's layout, so they run beside revision B's sign-off. Flat timing of revision B
+# reads the parasitics of its run, so it runs last. The 1.2 GHz grade follows. Each step prints
+# one line, and the target fails when any of them does.
+SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
 SIGNOFF_JOBS := 8
 # The run renews runs/signoff.csv, whose figures the record check compares.
 SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
-	check-slvt-final check-rate-loop compare-pins
-ECO_CHECKS := check-eco-terms-m1 check-eco-nets-m1 check-eco-tables-m1 check-masks-m1 check-floorplan-m1 check-slvt-m1 \
-	check-four-state-m1 check-reset-start-m1 compare-pins-m1
-SIGNOFF_LATE_CHECKS := check-flat-timing-revb check-scan-shift-m1 check-flat-timing-m1 check-flat-timing-revb-m1
+	check-slvt-final check-rate-loop compare-pins check-slice-tests
+SIGNOFF_LATE_CHECKS := check-flat-timing-revb
 
 signoff_level = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
 	> build/signoff/$1_full.log 2>&1; \
@@ -307,16 +305,11 @@ own_checks = for check in $1; do \
 		fi; \
 	done
 
-# Metal revision 1 is laid out on the final databases of both revisions, and its checks run beside
-# its own sign-off runs.
 signoff:
 	$(MAKE) gds-slice abstract-slice gds-top
 	$(MAKE) revb
-	$(MAKE) eco-m1-sources synth-m1
-	$(MAKE) eco-m1
-	$(MAKE) check-released-gds
 	@mkdir -p build/signoff $(CHECKS_DIR); \
-	rm -f $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt $(CHECKS_DIR)/eco_checks.txt; \
+	rm -f $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
 	status=0; \
 	for level in fmc_slice atsugi_fmc; do \
 		$(call signoff_level,$${level}) || status=1; \
@@ -324,15 +317,9 @@ signoff:
 	( $(call own_checks,$(SIGNOFF_CHECKS)) > $(CHECKS_DIR)/signoff_checks.txt ) & checks=$$!; \
 	$(call signoff_level,atsugi_fmc_revb) || status=1; \
 	wait $$checks || status=1; \
-	( $(call own_checks,$(ECO_CHECKS)) > $(CHECKS_DIR)/eco_checks.txt ) & checks=$$!; \
-	for level in atsugi_fmc_m1 atsugi_fmc_revb_m1; do \
-		$(call signoff_level,$${level}) || status=1; \
-	done; \
-	wait $$checks || status=1; \
 	$(call own_checks,$(SIGNOFF_LATE_CHECKS)) >> $(CHECKS_DIR)/signoff_checks.txt; \
-	cat $(CHECKS_DIR)/eco_checks.txt >> $(CHECKS_DIR)/signoff_checks.txt; \
 	cat $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
-	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(SIGNOFF_LATE_CHECKS)) \
+	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS) $(SIGNOFF_LATE_CHECKS)) \
 		|| status=1; \
 	$(MAKE) signoff-1200 || status=1; \
 	exit $$status
@@ -399,8 +386,7 @@ clean:
 
 include mk/revision_b.mk mk/handoff.mk
 include mk/eco.mk
-include mk/eco_layout.mk mk/eco_checks.mk
 include flow/path_classes.mk
-include mk/released.mk
 include mk/grade_checks.mk
+-include mk/slice_tests.mk
 include mk/ci.mk

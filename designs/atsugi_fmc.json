@@ -24,7 +24,7 @@
     "rtl/fmc_index.sv",
     "rtl/fmc_sideband.sv",
     "rtl/fmc_reg_port.sv",
-    "rtl/fmc_reg_core.sv",
+    "build/eco/m1/rtl/fmc_reg_core.sv",
     "rtl/atsugi_fmc.sv"
   ],
   "inc": [],
@@ -55,8 +55,8 @@
   "bench": {
     "top": "atsugi_fmc_tb",
     "files": [
-      "tb/atsugi_fmc_model.sv",
-      "tb/atsugi_fmc_tb.sv"
+      "build/eco/m1/tb/atsugi_fmc_model.sv",
+      "build/eco/m1/tb/atsugi_fmc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -74,11 +74,12 @@
       "+test=index_release",
       "+test=min_resets +seed=4",
       "+test=random +seed=1",
-      "+test=random +seed=2 +reg_period_ns=9.996"
+      "+test=random +seed=2 +reg_period_ns=9.996",
+      "+test=awready_after_w"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/fmc_model.py",
+  "model": "build/eco/m1/model/fmc_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",

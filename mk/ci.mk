@@ -48,12 +48,11 @@ CI_FUNCTION_NICE := 10
 CI_EARLY_JOBS := 3
 CI_SWEEP_JOBS := 4
 
-# Metal revision 1's copies are written once, before any part starts, because two makes that
-# rewrite the same copy at once collide. After that, only synth-m1 rewrites the register block
-# and only the model tests rewrite the model.
-CI_PARTS_WITH_M1 := ci-flow ci-flow-1200 ci-checks ci-bench-sweep \
-	$(addprefix ci-function-,atsugi_fmc_m1 atsugi_fmc_revb_m1 atsugi_fmc_1200 atsugi_fmc_revb_1200)
-$(CI_PARTS_WITH_M1): eco-m1-sources
+# The patched copies of release 1.2's sources are written once, before any part starts, because
+# two makes that rewrite the same copy at once collide.
+CI_PARTS_WITH_COPIES := ci-flow ci-flow-1200 ci-checks ci-slice-tests ci-bench-sweep \
+	$(addprefix ci-function-,atsugi_fmc atsugi_fmc_revb atsugi_fmc_1200 atsugi_fmc_revb_1200)
+$(CI_PARTS_WITH_COPIES): eco-m1-sources
 
 # LAYOUT
 # The flows run their levels' targets with one job each, so that the slice's three abstract
@@ -61,8 +60,7 @@ $(CI_PARTS_WITH_M1): eco-m1-sources
 ci-flow:
 	$(call ci_part,flow,\
 		$(MAKE) -j1 LEVEL=fmc_slice place equivalence-place; \
-		$(MAKE) -j1 place-top; \
-		$(MAKE) -j1 synth-m1)
+		$(MAKE) -j1 place-top)
 
 # The grade's floorplans take their pins from 1.x's, so the grade's flow follows 1.x's.
 ci-flow-1200: ci-flow
@@ -78,6 +76,9 @@ ci-checks:
 		$(MAKE) eco-m1-model-tests; \
 		scripts/test_checks; \
 		$(MAKE) check-grade-constraints)
+
+ci-slice-tests:
+	$(call ci_part,slice-tests,$(MAKE) check-slice-tests)
 
 ci-layout-checks: ci-flow
 	$(call ci_part,layout-checks,\
@@ -103,24 +104,20 @@ ci-layout-checks-1200: ci-flow-1200
 		scripts/check_slvt build/pnr/atsugi_fmc_1200/4_place.def)
 
 # SIGN-OFF FUNCTION CHECKS
-# The RTL is frozen, and the grade's is release 1.2's unchanged, so coverage runs beside
-# mutants. Revision B of each grade's top shares its design file, and so its RTL, bench and
-# clocks, with revision A's configuration of the same grade (atsugi_fmc_m1 and atsugi_fmc_1200),
-# so it runs lock alone, with the design check beside it because a run whose only check finds
-# no locked limits judges nothing and fails. atsugi_fmc_1200 has metal revision 1's RTL, bench
-# and model, but its bench runs at the grade's clock and commit_traffic at another register
-# clock, so bench, coverage and mutants run on it as well. Only the model tests and the bench
-# sweep on metal revision 1's sources serve both.
+# Coverage runs beside mutants. Revision B of each grade's top shares its design file, and so its
+# RTL, bench and clocks, with revision A's configuration of the same grade, so it runs lock
+# alone, with the design check beside it because a run whose only check finds no locked limits
+# judges nothing and fails. Both grades' tops have the same RTL, bench and model, but the grade's
+# bench runs at its own clock and commit_traffic at another register clock, so bench, coverage
+# and mutants run on both.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_GROUPS_fmc_slice := $(CI_FUNCTION)
 CI_GROUPS_atsugi_fmc := $(CI_FUNCTION)
-CI_GROUPS_atsugi_fmc_m1 := $(CI_FUNCTION)
-CI_GROUPS_atsugi_fmc_revb_m1 := lock,design
+CI_GROUPS_atsugi_fmc_revb := lock,design
 CI_GROUPS_fmc_slice_1200 := $(CI_FUNCTION)
 CI_GROUPS_atsugi_fmc_1200 := $(CI_FUNCTION)
 CI_GROUPS_atsugi_fmc_revb_1200 := lock,design
-CI_FUNCTION_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_m1 atsugi_fmc_revb_m1 fmc_slice_1200 atsugi_fmc_1200 \
-	atsugi_fmc_revb_1200
+CI_FUNCTION_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb fmc_slice_1200 atsugi_fmc_1200 atsugi_fmc_revb_1200
 
 $(addprefix ci-function-,$(CI_FUNCTION_LEVELS)): ci-function-%:
 	$(call ci_part,function-$*,\
@@ -131,17 +128,15 @@ ci-signoff: $(addprefix ci-function-,$(CI_FUNCTION_LEVELS))
 
 # EARLY CONSTRAINT CHECKS
 # The slices and revision A of both grades are judged on their placed DEF, with taps. Revision B
-# and metal revision 1 are laid out from final databases, which CI does not build, so each is
-# judged on the synthesized netlist that its configuration names.
+# is laid out from revision A's final database, which CI does not build, so it is judged on the
+# synthesized netlist that its configuration names.
 CI_EARLY_INPUT_fmc_slice := build/pnr/fmc_slice/4_place.def
 CI_EARLY_INPUT_atsugi_fmc := build/pnr/atsugi_fmc/4_place.def
 CI_EARLY_INPUT_atsugi_fmc_revb := build/synth/atsugi_fmc/netlist.v
-CI_EARLY_INPUT_atsugi_fmc_m1 := build/synth/atsugi_fmc_m1/netlist.v
-CI_EARLY_INPUT_atsugi_fmc_revb_m1 := build/synth/atsugi_fmc_m1/netlist.v
 CI_EARLY_INPUT_fmc_slice_1200 := build/pnr/fmc_slice_1200/4_place.def
 CI_EARLY_INPUT_atsugi_fmc_1200 := build/pnr/atsugi_fmc_1200/4_place.def
 CI_EARLY_INPUT_atsugi_fmc_revb_1200 := build/synth/atsugi_fmc_1200/netlist.v
-CI_EARLY_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb atsugi_fmc_m1 atsugi_fmc_revb_m1
+CI_EARLY_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
 CI_EARLY_LEVELS_1200 := fmc_slice_1200 atsugi_fmc_1200 atsugi_fmc_revb_1200
 
 signoff_early = signoff run signoff/$1.toml --early $(CI_EARLY_INPUT_$1) -j $(CI_EARLY_JOBS) \
@@ -156,7 +151,7 @@ $(addprefix ci-early-,$(CI_EARLY_LEVELS_1200)): ci-early-%: ci-flow-1200
 ci-early: $(addprefix ci-early-,$(CI_EARLY_LEVELS) $(CI_EARLY_LEVELS_1200))
 
 # BENCH SWEEP
-# Every run of the bench, on release 1.1's sources and on metal revision 1's, at core clock
+# Every run of the bench, as the top's and the slice's design files give it, at core clock
 # periods from 0.834 to 1.25 ns against register clock periods of 9.992, 10.000 and 10.008 ns,
 # with eight seeds each. The COMMIT requests of each point must fall into every eighth of the
 # core clock period.
@@ -169,7 +164,7 @@ bench-sweep: eco-m1-sources
 # 9.992 ns, so the register clock drifts both ways, with three seeds of every run on both sources.
 # Metal revision 1's sources are also the grade's, and 0.834 ns is the grade's period as the bench
 # runs it.
-bench_sweep_ci = scripts/bench_sweep --points 0.938/10.008,0.834/9.992 --seeds 3 --sources 1.1,m1 \
+bench_sweep_ci = scripts/bench_sweep --points 0.938/10.008,0.834/9.992 --seeds 3 --sources top,slice \
 	--out build/bench_sweep/ci -j $1
 
 bench-sweep-ci: eco-m1-sources
@@ -179,7 +174,7 @@ ci-bench-sweep:
 	$(call ci_part,bench-sweep,$(call bench_sweep_ci,$(CI_SWEEP_JOBS)))
 
 # PARTS
-CI_PARTS := ci-flow ci-flow-1200 ci-checks ci-layout-checks ci-layout-checks-1200 \
+CI_PARTS := ci-flow ci-flow-1200 ci-checks ci-slice-tests ci-layout-checks ci-layout-checks-1200 \
 	$(addprefix ci-function-,$(CI_FUNCTION_LEVELS)) \
 	$(addprefix ci-early-,$(CI_EARLY_LEVELS) $(CI_EARLY_LEVELS_1200)) ci-bench-sweep
 

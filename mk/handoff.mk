@@ -1,10 +1,9 @@
-.PHONY: handoff handoff-views handoff-fmc_slice handoff-atsugi_fmc handoff-atsugi_fmc_revb handoff-atsugi_fmc_m1 \
-	handoff-atsugi_fmc_revb_m1 handoff-eco-atsugi_fmc_m1 handoff-eco-atsugi_fmc_revb_m1 handoff-check handoff-check-fmc_slice handoff-check-atsugi_fmc handoff-check-atsugi_fmc_revb \
-	handoff-check-atsugi_fmc_m1 handoff-check-atsugi_fmc_revb_m1 handoff-check-bad-inputs
+.PHONY: handoff handoff-views handoff-fmc_slice handoff-atsugi_fmc handoff-atsugi_fmc_revb handoff-check \
+	handoff-check-fmc_slice handoff-check-atsugi_fmc handoff-check-atsugi_fmc_revb handoff-check-bad-inputs
 
 # HAND-OFF
-# Both revisions of the top, metal revision 1 of each, and the slice that they instantiate get
-# their views in build/handoff/NAME/. GDS and the slice's abstract are those of the layout flow. Netlist and
+# Both revisions of the top and the slice that they instantiate get their views in
+# build/handoff/NAME/. GDS and the slice's abstract are those of the layout flow. Netlist and
 # parasitics are those of the level's whole sign-off run, so make signoff comes first. Nothing
 # here starts a layout stage: a missing input stops the target.
 HANDOFF_DIR := build/handoff
@@ -13,8 +12,6 @@ HANDOFF_MODES := func shift
 HANDOFF_RUN_fmc_slice ?= build/signoff/fmc_slice_full
 HANDOFF_RUN_atsugi_fmc ?= build/signoff/atsugi_fmc_full
 HANDOFF_RUN_atsugi_fmc_revb ?= build/signoff/atsugi_fmc_revb_full
-HANDOFF_RUN_atsugi_fmc_m1 ?= build/signoff/atsugi_fmc_m1_full
-HANDOFF_RUN_atsugi_fmc_revb_m1 ?= build/signoff/atsugi_fmc_revb_m1_full
 
 handoff:
 	rm -f $(HANDOFF_DIR)/SHA256SUMS
@@ -24,7 +21,7 @@ handoff:
 	@echo "hand-off views in $(HANDOFF_DIR): $$(grep -c . $(HANDOFF_DIR)/SHA256SUMS) files"
 
 ifeq ($(LEVEL),atsugi_fmc)
-handoff-views: handoff-fmc_slice handoff-atsugi_fmc handoff-atsugi_fmc_revb handoff-eco-atsugi_fmc_m1 handoff-eco-atsugi_fmc_revb_m1
+handoff-views: handoff-fmc_slice handoff-atsugi_fmc handoff-atsugi_fmc_revb
 
 handoff_require = for file in $1; do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
@@ -107,26 +104,16 @@ endef
 
 $(eval $(call handoff_top,atsugi_fmc,$(REVA_DIR),$(HANDOFF_RUN_atsugi_fmc)))
 $(eval $(call handoff_top,atsugi_fmc_revb,$(REVB_DIR),$(HANDOFF_RUN_atsugi_fmc_revb)))
-$(eval $(call handoff_top,atsugi_fmc_m1,build/pnr/atsugi_fmc_m1,$(HANDOFF_RUN_atsugi_fmc_m1)))
-$(eval $(call handoff_top,atsugi_fmc_revb_m1,build/pnr/atsugi_fmc_revb_m1,$(HANDOFF_RUN_atsugi_fmc_revb_m1)))
-
-# METAL REVISION 1
-# Each ECO level also delivers its spare-use table, as the ECO stage wrote it, and its mask list
-# against 1.1's GDS, as the mask comparison wrote it, so make signoff comes first.
-handoff-eco-atsugi_fmc_m1 handoff-eco-atsugi_fmc_revb_m1: handoff-eco-%: handoff-%
-	@$(call handoff_require,build/pnr/$*/spare_use.txt build/pnr/$*/masks.txt)
-	cp build/pnr/$*/spare_use.txt $(HANDOFF_DIR)/$*/atsugi_fmc_spare_use.txt
-	cp build/pnr/$*/masks.txt $(HANDOFF_DIR)/$*/atsugi_fmc_masks.txt
 
 # READ-BACK
 # Each delivered SDC is read in a fresh session at every corner, which loads only the kit's
 # cells, the memories and the delivered views. An error, an unknown command, an object that a
 # constraint does not match, an endpoint left untimed or a line that is no plain SDC command
 # stops the target.
-HANDOFF_NAMES := fmc_slice atsugi_fmc atsugi_fmc_revb atsugi_fmc_m1 atsugi_fmc_revb_m1
+HANDOFF_NAMES := fmc_slice atsugi_fmc atsugi_fmc_revb
 handoff-check-fmc_slice: HANDOFF_CELL := fmc_slice
 handoff-check-fmc_slice: HANDOFF_MACROS := $(SLICE_MACRO_CELLS)
-HANDOFF_TOPS := atsugi_fmc atsugi_fmc_revb atsugi_fmc_m1 atsugi_fmc_revb_m1
+HANDOFF_TOPS := atsugi_fmc atsugi_fmc_revb
 $(addprefix handoff-check-,$(HANDOFF_TOPS)): HANDOFF_CELL := atsugi_fmc
 $(addprefix handoff-check-,$(HANDOFF_TOPS)): HANDOFF_MACROS := $(MACRO_CELLS)
 
