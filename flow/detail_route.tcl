@@ -36,7 +36,9 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && [llength $::env(INPUT_REGISTER_
             dict set seen [$inst getName] 1
             set master [[$inst getMaster] getName]
             set faster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $master _$::env(INPUT_REGISTER_VT)]]
-            if {$faster ne "NULL" && [$faster getName] ne $master} {
+            # Revision B holds revision A's cells, and a cell that A's repair resized after the
+            # swap stays as it is there.
+            if {$faster ne "NULL" && [$faster getName] ne $master && ![$inst isDoNotTouch]} {
                 $inst swapMaster $faster
                 incr swapped
             }
