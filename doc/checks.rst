@@ -97,6 +97,11 @@ revision B's own stage (``flow/revb_ceded_strip.tcl``).
 Metal revision 1
 ----------------
 
+These checks judge metal revision 1, the metal-only ECO of release 1.2 on release 1.1's layouts.
+The layouts of release 1.3 take the same register block from the RTL, so the ECO and its checks
+are outside the build and CI. They run with ``make signoff`` at commit ``983ef13``, and their
+self-tests run with ``scripts/test_checks --eco``.
+
 The mask comparison first compares both files cell by cell, with cells matched by name. A layer
 is then compared flat, as the XOR of both flattened tops in deep mode, only when it differs in
 some cell, lies under an instance that one file lacks, or has shapes in one file alone. Every

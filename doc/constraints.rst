@@ -102,14 +102,14 @@ Every slice port has a register on each side, one in the slice and one in the to
 budget is split so that the slice keeps a register at its pin and the top carries the wire along
 the strip.
 
-We take the distances from the top floorplan. The slices (96 x 96 um) stand in one row along the
+We take the distances from the top floorplan. The slices (99.09 x 99.09 um) stand in one row along the
 south edge of the 440 x 186 um top, with their pins on their north edge. The strip of top logic
 is about 88 um tall above them. The top register that meets a slice pin stands in the strip
 above that slice, over the half where its pins are (pixel input west, packed output east). The
-longest route is then the full strip height plus half a slice width, 88 + 48 = 136 um.
+longest route is then the full strip height plus half a slice width, 88 + 49.5 = 137.5 um.
 
-For the route we use the M4 figures of the platform RC (20.3 ohm/um and 0.189 fF/um). 136 um
-gives 2.76 kohm and 25.8 fF, about 27 ps of wire delay, and with a ``BUFx4_ASAP7_75t_R`` driving
+For the route we use the M4 figures of the platform RC (20.3 ohm/um and 0.189 fF/um). 137.5 um
+gives 2.79 kohm and 26.0 fF, about 28 ps of wire delay, and with a ``BUFx4_ASAP7_75t_R`` driving
 it and its pin load we allow 70 ps. The plan's RVT scan flop has a clock-to-Q of about 105 ps and a
 setup of about 33 ps. The top balances its tree to the clock latency in the slice view, and we
 allow 30 ps of skew between the two registers.
@@ -158,8 +158,9 @@ of 937.5 ps from the port, with clock latency left out, keeps the assertion boun
 not checked, because the release is synchronized. In ``shift`` ``test_mode`` bypasses the
 synchronizers, so the resets are ordinary tester inputs with the 4,000 ps budget.
 
-The slice reset is the top's synchronized core reset, registered at the slice pin. It is an
-ordinary synchronous input with the slice budget.
+The slice reset is the top's synchronized core reset, passed through the two registers of the
+top's slice reset stage. In the slice it is the asynchronous clear of the reset register, so it
+is timed as recovery and removal, with the 560 ps budget of the other slice inputs.
 
 ``scan_en`` and ``test_mode`` are static in each mode and held by case analysis, both 0 in
 ``func`` and both 1 in ``shift``.
@@ -187,9 +188,9 @@ multicycle paths.
        ``set_false_path -hold`` from them
      - Asynchronous assertion, synchronized release.
    * - ``func``
-     - ``set_false_path`` from ``scan_in[*]`` and to ``scan_out[*]``
-     - The chains carry test data only in ``shift``. The ports have a delay of 0 so that no
-       endpoint is left without one.
+     - 400 ps input and output delays on ``scan_in[*]`` and ``scan_out[*]``, not an exception
+     - The chains carry test data only in ``shift``. A nominal budget keeps the chain ends
+       timed, so that they get hold repair in ``func`` as well.
    * - both
      - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - Static test controls, 0 in ``func`` and 1 in ``shift``.
@@ -214,8 +215,9 @@ Crossings in the sign-off configuration of the top:
    * - qualified
      - ``u_reg_port.hold_write``, ``hold_address``, ``hold_wdata``, ``u_reg_core.core_rdata``
      - all
-   * - other
-     - ``scan_in`` into the slices' scan inputs, which the top sees only through the slice view
+   * - static
+     - ``u_reg_port.reg_rdata`` (the ``reg_clk`` flops that end chain 7) to ``scan_out``, read
+       by the tester only in ``shift``
      - ``func``
 
 The slice has no crossing of its own. Its scan inputs reach only scan flops whose scan enable is
@@ -227,9 +229,10 @@ the equivalence and gate-level checks.
 Power feed points
 -----------------
 
-The static drop at the top is computed from feed points at the SoC bump pitch of 40 um, VDD
-bumps from (20, 20) um and VSS bumps offset by half a pitch in both directions. Each bump lands
-on the nearest M9 strap of its net, so the points follow the strap positions of the top grid and
+The static drop at the top is computed from feed points of the chip's bump map
+(``scripts/bump_map``): bumps at a 32.4 um pitch in x and y, alternating VDD and VSS along each
+row, with every other row shifted by 10.8 um and starting on the other net. Each bump lands on
+the nearest M9 strap of its net over its 16 um pad, with three feed points, so the points follow the strap positions of the top grid and
 must be moved with them. The slices are fed through their M6 pins.
 
 Floorplan and cell checks

@@ -37,8 +37,6 @@ Running
        (see Revision B)
    * - ``make compare-pins``
      - The pin comparison of both revisions, ``doc/pin_comparison.rst``
-   * - ``make eco-m1``
-     - Metal revision 1 of both revisions, laid out on their final databases
    * - ``make image-revb``
      - ``doc/images/atsugi_fmc_revb_routed.png``
    * - ``make cost``
@@ -50,13 +48,14 @@ Running
      - Every released level to GDS, the sign-off command whole on each, then the own checks and
        the pin comparisons, one line each (see Sign-off run)
    * - ``make handoff``
-     - GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions, of metal
-       revision 1 of each and of the slice in ``build/handoff/``, after ``make signoff``, with
-       every SDC read back at each corner
+     - GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions and of the
+       slice in ``build/handoff/``, after ``make signoff``, with every SDC read back at each
+       corner
    * - ``make ci``
      - Both grades side by side: each slice through placement and equivalence, each top through
-       placement, the floorplan and SLVT rules, the own checks' self-tests, the sign-off groups
-       that need no layout, the early checks of all eight levels and the bench sweep's subset
+       placement, the floorplan and SLVT rules, the own checks' self-tests, the slice tests, the
+       sign-off groups that need no layout, the early checks of all six levels and the bench
+       sweep's subset
    * - ``make signoff-1200``
      - The 1.2 GHz grade's three levels to GDS, the sign-off command whole on each and the
        grade's own checks (``make grade-checks``)
@@ -307,8 +306,10 @@ Scan
 
 After the grid, every DFFHQN is replaced by its SDFH twin of the same drive and threshold, under
 the same name, with its SE pin on ``scan_en``. SDFH has only QN, so each link of a chain inverts.
-Flops with an asynchronous reset (the two reset synchronizers at the top) have no scan twin and
-stay as they are. The first stages of the two-flop synchronizers (``*_sync.first``) are left out
+Flops with an asynchronous reset have no scan twin and stay out of the chains: both flops of
+each of the two reset synchronizers at the top, the top's slice reset stage
+(``slice_reset_stage`` and ``slice_rst_n[3:0]``) and each slice's reset register
+(``rst_n_q``). The first stages of the two-flop synchronizers (``*_sync.first``) are left out
 by name.
 
 The chains are stitched in the placement stage, after the first global placement. The flops are
@@ -318,9 +319,10 @@ ordered along a serpentine over 10 um bands of rows and cut into as many chains 
 * In the slice, each of the 4 chains runs from ``scan_in[k]`` to ``scan_out[k]``. The tie cells
   that held ``scan_out`` low in the RTL are removed.
 * At the top, the RTL already passes ``scan_in`` through ``u_slice_0`` and ``u_slice_1`` (chains
-  0 to 3) or ``u_slice_2`` and ``u_slice_3`` (chains 4 to 7) to ``scan_out``. The top's own flops
-  are put ahead of the slices on each of the 8 chains. The 80 flops on ``reg_clk`` lead chain 7
-  and hand over through a lockup latch on ``reg_clk`` (``DLLx1``).
+  0 to 3) or ``u_slice_2`` and ``u_slice_3`` (chains 4 to 7) to ``scan_out``. Each of the 8
+  chains runs through its slices first and then through its share of the top's ``clk`` flops.
+  Chain 7 then passes a lockup latch clocked by ``clk`` (``DLLx1``) into the 80 flops on
+  ``reg_clk``, which end it.
 
 Placement and repair
 --------------------
@@ -587,19 +589,14 @@ command whole on each level, the slice first, then revision A, then revision B. 
 own checks run beside revision B's sign-off: scan shift on every chain of both levels,
 four-state outputs after reset, the resets from a random start, flat timing of revision A in
 both modes, the floorplan and SLVT rules on the final layouts of both revisions, the rate-loop
-bound and the pin comparison of the two revisions. Flat timing across revision B's hierarchy
-follows revision B's sign-off.
-
-Since metal revision 1 the run also lays out both ECO levels (``make eco-m1``) and signs them off
-after revision B. Their own checks run beside them (the patch's terms, the nets routed again,
-the mask comparison, the spares used, SLVT, four-state, reset start and the pin comparison), and
-scan shift and flat timing of the ECO levels come last. The run prints one line per level and
-per check and ends non-zero on any failure. Only SIGNOFF PASS from the ``signoff`` command counts
+bound, the pin comparison of the two revisions and the slice tests. Flat timing across
+revision B's hierarchy follows revision B's sign-off. The 1.2 GHz grade follows
+(``make signoff-1200``). The run prints one line per level and per check and ends non-zero on
+any failure. Only SIGNOFF PASS from the ``signoff`` command counts
 as signed off. The time of each release's run is in ``runs/releases.rst``.
 
 After it, ``make handoff`` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
-both revisions, of metal revision 1 of each and of the slice into ``build/handoff/``, with the
-spare-use table and mask list of each ECO level. Each folder also lists its level's spare
+both revisions and of the slice into ``build/handoff/``. Each folder also lists its level's spare
 cells. The SDC files stand alone, with each port delay counted from a named register clock pin,
 and ``make handoff`` reads each of them back at every corner in a fresh timing session with the
 delivered views (*Atsugi-FMC integration notes*, section Hand-off views).

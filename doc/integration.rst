@@ -207,7 +207,7 @@ better. It is an assumption of the block, not a measured result.
    * - Columns
      - 13 bumps a row over the 439.992 um width, the east end included
    * - Landing
-     - each bump lands on the nearest M9 strap of its net (1.6 um wide, 21.6 um pitch) and touches
+     - each bump lands on the nearest M9 strap of its net (4.0 um wide, 10.8 um pitch) and touches
        it over a 16 um pad, modelled as three feed points 6.4 um apart
    * - Coordinates
      - ``signoff/atsugi_fmc.toml`` and ``signoff/atsugi_fmc_revb.toml``, section ``[power]``,
@@ -455,75 +455,12 @@ arrival stay as they are.
 Metal revision 1
 ----------------
 
-Metal revision 1 adds ``STATUS[5]`` and ``REVISION`` (*Atsugi-FMC interface*, section Register
-map) in metal alone, on 13 spares of groups 16 to 20 above the register block, the same in both
-revisions (``eco/m1/atsugi_fmc_spare_use.txt``). ``make eco-m1`` writes the ECO layouts from the
-final databases of 1.1 into ``build/pnr/atsugi_fmc_m1/`` and ``build/pnr/atsugi_fmc_revb_m1/``.
-
-* The flag is the spare flop ``spare_g18_sdfh_1``. It keeps its clock leaf, its scan enable and
-  its place in its scan chain, and its QN still drives the next scan input, so the chain shifts
-  through it as in 1.1. In shift mode the flop shifts like every other register.
-* Its reset comes through its D logic, as for the other registers of the block with a
-  synchronous reset: ``D = run & (response_error | flag & ~(STATUS write with bit 5))``, where
-  ``run`` is the core reset after its synchronizer (``u_core_reset``), so the flag clears on
-  the first clock edge of ``rst_n`` and stays clear while it is asserted.
-* ``core_rdata[5]`` and ``core_rdata[0]`` each take one more term into their D net, through an
-  AO21 spare between the old driver and the register.
-* Only the nets that the patch connects and the tie nets of the five groups are routed again,
-  with every other net held, so all cells, the clock tree, the supply grid, the pins and every
-  other wire are those of 1.1.
-
-The mask list of each revision, the layers whose shapes change, is written by
-``make check-masks-m1``. In both revisions V1 to M7 change, and every layer below V1 is that of
-1.1, M1 included (*Own checks*, section Metal revision 1). V7, M8, V8 and M9, the upper
-supply grid, are unchanged as well. The counts are shapes that differ between the two GDS
-files, from the mask comparison of the ECO layouts whose SHA-256 the release record gives:
-
-.. list-table:: Mask list of metal revision 1 (layers whose shapes change)
-   :header-rows: 1
-
-   * - Layer
-     - Revision A
-     - Revision B
-   * - V1
-     - 123
-     - 91
-   * - M2
-     - 471
-     - 349
-   * - V2
-     - 193
-     - 180
-   * - M3
-     - 497
-     - 480
-   * - V3
-     - 139
-     - 135
-   * - M4
-     - 342
-     - 373
-   * - V4
-     - 92
-     - 112
-   * - M5
-     - 257
-     - 286
-   * - V5
-     - 47
-     - 46
-   * - M6
-     - 114
-     - 90
-   * - V6
-     - 29
-     - 14
-   * - M7
-     - 44
-     - 21
-
-So 12 masks change in each revision (six metal and six via layers), and the base layers, M1
-and everything above M7 are reused.
+Release 1.2 added ``STATUS[5]`` and ``REVISION`` (*Atsugi-FMC interface*, section Register map)
+to release 1.1's layouts in metal alone, on 13 spares of each revision (records
+``e1_metal_revision_1.rst`` and ``r10_release.rst``). The layouts of release 1.3 take the same
+register block from the RTL, so every spare of both revisions is free again. The ECO stage, its
+patch, spare-use tables and checks stay in the repository outside the build, and run with
+``make eco-m1`` and ``make signoff`` at commit ``983ef13``.
 
 Speed grades
 ------------
@@ -550,14 +487,11 @@ cells on the west input paths and SLVT delay cells for hold (the grade's setting
 Hand-off views
 --------------
 
-``make handoff`` writes, for each revision, for metal revision 1 of each and for the slice, the
-GDS, the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF at each corner and the
-SDC of both modes into ``build/handoff/`` (folders ``fmc_slice``, ``atsugi_fmc``,
-``atsugi_fmc_revb``, ``atsugi_fmc_m1`` and ``atsugi_fmc_revb_m1``). Each Liberty view is
-written in a session with its corner alone loaded, from the SDC without the driving cell. The
-two metal revision 1 folders also hold the patch's spare-use table
-(``atsugi_fmc_spare_use.txt``, as the ECO stage wrote it) and the mask list against 1.1's GDS
-(``atsugi_fmc_masks.txt``, as the mask comparison wrote it).
+``make handoff`` writes, for each revision and for the slice, the GDS, the LEF abstract, Liberty
+at SS, TT and FF, the final netlist, SPEF at each corner and the SDC of both modes into
+``build/handoff/`` (folders ``fmc_slice``, ``atsugi_fmc`` and ``atsugi_fmc_revb``). Each
+Liberty view is written in a session with its corner alone loaded, from the SDC without the
+driving cell.
 
 The SDC of each mode is written from the level's constraints in a session of the routed
 database with the run's parasitics at all three corners, with the reference registers named
@@ -568,17 +502,17 @@ line that is not one SDC command with literal values. The two resets of the top,
 no input delay in ``func`` by design, are the only ports allowed to lack one.
 ``make LEVEL=atsugi_fmc handoff-check-bad-inputs`` shows the read-back stopping on three spoiled
 copies of the slice's ``func`` SDC. SHA256SUMS is written only after every read-back has passed,
-and it lists the 55 views, the five clock arrival reports, the five spare lists, and the two
-spare-use tables and mask lists.
+and it lists the 33 views, the three clock arrival reports and the three spare lists.
 
 Status
 ------
 
-All three levels are signed off in release 1.1 (``d81823d``, tag ``v1.1``): the slice, revision
-A and revision B each pass a whole sign-off run in r8, ``make signoff`` on a clean checkout of
-that commit, and the project's own checks pass, flat timing across the hierarchy included:
-revision A setup +2.8 ps at SS and hold +4.6 ps at FF, revision B setup +12.8 ps and hold
-+4.6 ps, in both modes. Revision B keeps revision A's ports, logic and pin order (``frozen``).
-Each level's drop stays within its share of the 2.5% (slice 0.41%, top 1.53% in revision A and
-1.52% in revision B). Run r9 repeated r8 on a new host with equal recorded figures, and after
-it ``signoff run --release`` passed on every level on that checkout. Release 1.0 is ``bb6c246`` (tag ``v1.0``, run r6).
+Releases are named by commit, since the repository holds no release tag. Release 1.0 is
+``bb6c246`` (run r6) and release 1.1 is ``d81823d`` (run r8). Release 1.2, ``a988208`` (run
+r10), is metal revision 1 of both revisions of release 1.1, and it is the release that is
+handed over: the slice, both revisions and both metal revision 1 levels each pass a whole
+sign-off run in r10, ``make signoff`` on a clean checkout of that commit, and the project's own
+checks pass, flat timing across the hierarchy included (revision A setup +2.4 ps at SS and hold
++4.6 ps at FF, revision B +12.8 ps and +4.6 ps, in metal revision 1). Each level's drop stays
+within its share of the 2.5% (slice 0.41%, top 1.53% in revision A and 1.52% in revision B).
+``signoff run --release`` then passed on both metal revision 1 levels on that checkout.

@@ -80,13 +80,14 @@ usual valid/ready rules hold. The source may hold ``act_valid`` low at any beat,
 bubble passes through the slices as a bubble. ``act_valid`` and the data must stay stable until
 accepted.
 
-``act_ready`` is low while ``rst_n`` or its synchronized copy is active, and stays low after
-reset until the first accepted commit. At the first beat of every tile it stays low until all of
+``act_ready`` falls at the first ``clk`` edge after ``rst_n`` falls, and stays low after reset
+until the first accepted commit. At the first beat of every tile it stays low until all of
 these hold:
 
 * a configuration is committed and no commit is in progress;
 * every slice holds a free tile buffer (see ``seq_credit``);
-* fewer than 8 tiles are between admission and the issue of their write addresses;
+* fewer than 8 admitted tiles are waiting for their index entry, which is written when the
+  tile's addresses are computed, not at the AW handshake;
 * fewer than 256 tiles have been admitted and not yet released (see ``INDEX_RELEASE``).
 
 Inside an admitted tile ``act_ready`` stays high, except while a short tile is padded.
@@ -98,7 +99,7 @@ Framing. The block counts beats 0 to 63 from reset and from each commit.
   next beat.
 * ``act_last`` low on beat 63: the tile ends there. The following beats are taken and dropped
   up to and including the next beat with ``act_last`` high, and ``STATUS.framing_error`` is set.
-  The next beat after that starts a tile.
+  The next beat after that starts a tile. A drop under way continues across a commit.
 
 The slices therefore receive only whole tiles of 64 pixels.
 
@@ -140,11 +141,13 @@ AXI4 write master (east edge)
      - Response. Any value other than OKAY counts in ``AXI_ERRORS``.
 
 Signals absent from the port list take the AXI4 defaults: one ID (zero), size 16 bytes,
-incrementing bursts, normal access. Every burst is in order. AW runs ahead of W, and a W beat is
-never sent before the address of its burst has been accepted. At most 16 bursts are
-outstanding (address accepted, response not yet received). ``m_axi_awready`` and
-``m_axi_wready`` are used only as load enables of the output registers, so W can move one beat
-every cycle.
+incrementing bursts, normal access. Every burst is in order. Neither channel waits for the
+other's ready (*AMBA AXI Protocol Specification*, ARM IHI 0022, section A3.3.1, write transaction
+dependencies): a burst's first beat is offered once its data is ready, before, with or after its
+address, so a slave may hold ``m_axi_awready`` until it sees ``m_axi_wvalid``. A burst counts as
+outstanding from the cycle after its address is computed until its response is received, and
+at most 16 are outstanding. ``m_axi_awready`` and ``m_axi_wready`` are used only as load enables
+of the output registers, so W can move one beat every cycle.
 
 Sequencer sideband (north edge)
 -------------------------------
@@ -157,7 +160,8 @@ Sequencer sideband (north edge)
      - Description
    * - ``seq_tile_done``
      - out
-     - One-cycle pulse when the write response of the last burst of a tile is received.
+     - One-cycle pulse when the write response of the last burst of a tile is received. For a
+       handshake at ``clk`` edge ``h``, the pulse rises at edge ``h + 2``.
    * - ``seq_tile_id[7:0]``
      - out
      - Tile number modulo 256, valid with ``seq_tile_done``.
@@ -205,8 +209,8 @@ about six ``reg_clk`` cycles, and a commit takes as long as the block needs to e
 Register map
 ------------
 
-Unlisted addresses read as zero and ignore writes. Bits outside a register's fields read
-as zero.
+Unlisted addresses read as zero. Writes to them and to read-only registers are ignored. Bits
+outside a register's fields read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +253,8 @@ as zero.
    * - ``0x026``
      - ``AXI_ERRORS``
      - R, W clears
-     - ``[15:0]`` count of error responses, saturating.
+     - ``[15:0]`` count of error responses, saturating. An error counted at the edge at which
+       the clearing write takes effect is kept, so the count reads 1.
    * - ``0x027``
      - ``TILE_COUNT``
      - R
@@ -262,8 +267,7 @@ as zero.
    * - ``0x029``
      - ``REVISION``
      - R
-     - ``[7:0]`` metal revision, which is 1 (from metal revision 1). Writes are ignored.
-       ``REVISION`` names the register map, not the speed grade, and both grades read 1.
+     - ``[7:0]`` metal revision, which is 1 (from metal revision 1). ``REVISION`` names the register map, not the speed grade, and both grades read 1.
    * - ``0x100`` to ``0x1FF``
      - ``INDEX``
      - R
@@ -276,7 +280,10 @@ are shadows. They take effect only at an accepted commit. All of them reset to z
 ``STATUS.configured`` is set by an accepted commit and cleared by ``rst_n``.
 ``STATUS.configuration incomplete`` is set by ``rst_n`` and stays set until each of the 36
 configuration registers has been written since then. ``STATUS.block empty`` is high when no
-admitted tile is in the block and no burst is outstanding.
+admitted tile is in the block and no burst is outstanding. It is set at edge ``h + 2`` for a
+last response whose handshake is at edge ``h``. ``STATUS.framing error`` is set at edge
+``a + 2`` when the beat that shows the fault (beat ``j`` with ``act_last``, or beat 63 without
+it) is accepted at edge ``a``, or later when that beat waits in the input buffer.
 
 ``STATUS.AXI error seen`` is set by every error response that ``AXI_ERRORS`` counts, at the edge
 at which it is counted, and also when the count is saturated at ``0xFFFF`` or is being cleared
@@ -344,7 +351,8 @@ Register write timing
 A register write is taken, and its cycles are counted, as a ``COMMIT`` request is. The write
 takes effect at the ``clk`` edge of cycle 3, one cycle after the sequencer has started the
 command. A ``reg_clk`` edge inside the setup or hold window of a ``clk`` edge moves this by one
-cycle either way, so a write takes effect in cycle 2, 3 or 4.
+cycle either way, so a write takes effect in cycle 2, 3 or 4. A read returns the value held at
+the edge at which a write would take effect (cycle 2, 3 or 4).
 
 A write response whose handshake (``m_axi_bvalid`` and ``m_axi_bready`` high) is at ``clk``
 edge ``h`` is counted in ``AXI_ERRORS``, and sets ``STATUS.AXI error seen``, at edge ``h + 2``.
@@ -374,9 +382,11 @@ Reset behaviour
    * - ``rst_n`` alone
      - The core domain returns to its reset state: every tile in the block is lost, the shadows
        and active configuration are cleared, ``STATUS.configuration incomplete`` is set, and
-       ``act_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low. A
+       ``m_axi_bready`` is low. ``act_ready``, ``m_axi_awvalid`` and ``m_axi_wvalid`` fall at
+       the first ``clk`` edge after ``rst_n`` falls. The ``INDEX`` entries are not cleared. A
        register request that is pending or arrives during the reset is held and carried out
-       after the reset has ended. No ``reg_ack`` is given for logic that is in reset.
+       after the reset has ended, late as Register port gives. No ``reg_ack`` is given for
+       logic that is in reset.
    * - ``reg_rst_n`` alone
      - The register side returns to idle with ``reg_ack`` low. An access that the core has
        started is finished there, so its effect may or may not be seen, and its acknowledge
@@ -509,7 +519,8 @@ Every slice port but ``rst_n`` is registered inside the slice. No ready signal c
        arrive, and only when the slice holds a free tile buffer.
    * - ``tile_credit``
      - out
-     - One-cycle pulse for each tile buffer freed after its drain.
+     - One-cycle pulse for each tile buffer freed after its drain. It comes when the buffer has
+       been read, 2 cycles before the tile's ``pk_last``.
    * - ``cfg_valid``, ``cfg_addr[3:0]``, ``cfg_data[31:0]``
      - in
      - Configuration write, only while ``slice_idle`` is high.
@@ -538,4 +549,5 @@ Every slice port but ``rst_n`` is registered inside the slice. No ready signal c
    * - 9
      - ``[4:0]`` step index of the next row.
    * - 10
-     - Rebuild the partial-product tables (16 cycles) and restart tile framing.
+     - Rebuild the partial-product tables (16 cycles) and restart tile framing. Pixels may
+       follow once ``slice_idle`` is high again.

@@ -39,7 +39,7 @@ These names are fixed because the sign-off limits use them.
    * - Timing modes
      - ``func``, ``shift``
    * - Size parameter of ``fmc_slice``
-     - ``GROUPS``, default 2, range 1 to 2, not overridden by the top
+     - ``GROUPS``, 2, the only value that elaborates
 
 Throughput
 ----------
@@ -112,7 +112,7 @@ last plane word is written, from the other tile buffer than the one being filled
 Mixing array
 ~~~~~~~~~~~~
 
-Each of the ``GROUPS`` groups applies one per-layer 4x4 INT8 matrix to four channels and gives
+Each of the two groups applies one per-layer 4x4 INT8 matrix to four channels and gives
 four signed coefficients of 18 bits per cycle. Because the weights change only at a commit, we
 use the precomputed partial-product method of "Self Configuring Binary Multipliers for LUT
 addressable FPGAs" (section 2):
@@ -128,8 +128,9 @@ top sends the rebuild command after a commit, one entry per cycle from the new w
 result is the same integer as the direct dot product, which the reference model computes.
 
 If the first synthesis shows direct multipliers to be smaller or faster at this clock, we record
-that here and change the array. ``GROUPS`` stays 2 unless the size calls for 1, because the
-input rate needs both groups.
+that here and change the array. A slice always has both groups, because every slice computes
+``y[4g + i]`` for both groups and the input rate needs them. ``GROUPS`` other than 2 stops
+elaboration, since a one-group slice would drop channels 4 to 7.
 
 Rate loop
 ~~~~~~~~~
@@ -230,8 +231,10 @@ Data moves from west to east along the strip above the slices:
    ``n + 1``. The aligner packs the words back to back into 16-byte beats and holds at most one
    word. A word still held at the end of a tile goes out alone with ``m_axi_wstrb`` 16'h00FF, so a
    tile never waits for the next one and the last beat of a layer is always written.
-#. AXI master. Bursts of up to 16 beats, cut at tile ends and 4 KiB boundaries. AW runs ahead of
-   W. A table of 16 outstanding bursts records which burst ends each tile, and
+#. AXI master. Bursts of up to 16 beats, cut at tile ends and 4 KiB boundaries. A burst is
+   queued for W in the cycle after its address is computed, and its beats go out from then on,
+   whether or not AW has been accepted, because AXI4 lets the slave wait for WVALID before it
+   raises AWREADY. A table of 16 outstanding bursts records which burst ends each tile, and
    ``seq_tile_done`` pulses when that burst's response arrives.
 
 FIFOs
@@ -393,8 +396,11 @@ Scan
 
 The design is full scan. Each slice has 4 chains. The top stitches 8 chains at the pins, each
 through two slice chains and a share of the top's own flops, balanced in length. A chain crosses
-between the two clock domains only through a lockup latch. ``test_mode`` bypasses the reset
-synchronizers, so the tester controls both resets directly.
+between the two clock domains only through a lockup latch. ``test_mode`` bypasses the two reset
+synchronizers, so the tester controls both resets of the top directly. The slices' reset still
+passes through the two ``clk`` registers of the top's slice reset stage, and these, the
+synchronizers and each slice's reset register have an asynchronous reset and stay out of the
+chains.
 
 Partitioning
 ------------
@@ -765,9 +771,8 @@ so the block is about 101,000 cells before scan and hold cells, against the 124,
 The unit figures come from the hierarchical synthesis that kept each unit apart, and the
 totals from the flow's flat synthesis, so the columns do not add up exactly. The slice is
 smaller than planned because the corner turn writes plane words straight from its second row
-register, and the planes live in the tile buffers rather than in flip-flops. ``GROUPS`` stays
-at 2: a single group would remove about 5,800 cells and move the slice further from the plan,
-and the block's 32 bytes per cycle need both groups. We therefore correct the planned slice
+register, and the planes live in the tile buffers rather than in flip-flops. Both groups stay,
+because the codec needs them, and the block's 32 bytes per cycle need both. We therefore correct the planned slice
 size to about 21,000 cells and the block to about 101,000. No logic was added or removed to
 approach the first estimate.
 
@@ -833,8 +838,8 @@ The grade changes the following:
 
 Everything else is kept from 1.x:
 
-* Function is release 1.2's exactly, metal revision 1's register block included. ``STATUS[5]``
-  is present and ``REVISION`` reads 1, because it names the register map and not the speed.
+* Function is 1.x's exactly, metal revision 1's register block included. ``STATUS[5]`` is
+  present and ``REVISION`` reads 1, because it names the register map and not the speed.
 * Outlines, pin coordinates and pin layers equal 1.x's in each revision, so the grade drops into
   either chip floorplan. Inside the outline, macro placement, the grid, placement density and
   the clock tree may change.
@@ -909,14 +914,13 @@ stands in any other line, because such a figure would be a budget.
 ``make check-grade-constraints`` compares the committed copies with the generator's output. The
 ``shift`` constraints are 1.x's.
 
-The RTL is release 1.2's, unchanged. The slice is built from the files in ``rtl/``, and the top
-takes metal revision 1's register block from the patch applied to a copy in the build folder
-(``make eco-m1-sources``), with the testbench and reference model of metal revision 1 beside
-it. A hardened slice takes no parameter from the top, and no module is copied per grade. 1.x's
-sources, constraints and settings are not edited. The steps that the grade adds to the flow's
+The RTL is 1.x's, unchanged. Both grades build the slice from the files in ``rtl/``, and both
+tops take metal revision 1's register block from the patch applied to a copy in the build
+folder (``make eco-m1-sources``), with the testbench and reference model of metal revision 1
+beside it. A hardened slice takes no parameter from the top, and no module is copied per grade.
+1.x's constraints and settings are not edited. The steps that the grade adds to the flow's
 scripts (faster cells on the west input paths, pins from another layout, the hold stage) act
-only where the grade's settings name them, and ``make check-released-gds`` compares the five
-released GDS files with run r10's hashes.
+only where the grade's settings name them.
 
 If a path report later shows a path that cells and placement cannot close, the RTL change for
 the grade comes as a patch applied to a copy, as metal revision 1 does, with the path report in

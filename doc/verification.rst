@@ -68,8 +68,10 @@ Checks
      - Address and length of every burst, format (bits 3:0 and 7:4 zero), held while
        ``m_axi_awready`` is low, at most 16 bursts outstanding.
    * - ``m_axi_w*``
-     - Data, strobe and ``m_axi_wlast`` of every beat, held while ``m_axi_wready`` is low, never
-       ahead of the address of its burst.
+     - Data, strobe and ``m_axi_wlast`` of every beat, held while ``m_axi_wready`` is low. A
+       beat may come before the address of its burst, and the run ``awready_after_w`` holds
+       ``m_axi_awready`` until ``m_axi_wvalid`` is seen. A response comes only after both the
+       address and the burst's last beat.
    * - ``m_axi_bready``
      - Low in reset and at the first edge after release, high from the fourth edge on.
    * - ``seq_tile_done``, ``seq_tile_id``
@@ -541,6 +543,43 @@ high. The older files were taken with ``git show 30c0876^:rtl/FILE`` and passed 
 The check therefore tells the RTL after 30c0876 from the RTL before it, and each of the two
 asynchronous clears is needed on its own.
 
+Slice tests
+-----------
+
+The top's testbench feeds the slices at one pixel a cycle and configures them only once the
+block is empty, so a slice fault that needs slower pixels or a write at the first idle cycle
+does not show at the top's ports. The slice's own testbench (``tb/fmc_slice_tb.sv``, run by
+``make check-slice-tests``) drives only the slice's ports. It checks every packed word against
+the reference model, and fails when ``slice_idle`` is high from 2 cycles after a tile's first
+pixel through its ``pk_last``, or within 16 cycles of a rebuild. A new configuration is written
+in the first cycle that ``slice_idle`` is high, as the top does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+   * - ``idle_every_N_alone``, ``idle_every_N_back_to_back``
+     - One pixel every 1, 2, 3 or 5 cycles, a tile at a time with a new budget (15 first) at
+       each idle cycle, or tiles back to back
+   * - ``idle_random_*``, ``idle_last_late_*``
+     - Random gaps, and pixel 63 alone 40 cycles after pixel 62
+   * - ``idle_credit_starved``
+     - Budget 27 with credits returned 400 cycles late, so the drain stalls inside a tile
+   * - ``groups_1``, ``groups_2``
+     - Weight rows ``0x01010101`` to ``0x08080808``, budget 32, step 0, two tiles at one pixel
+       every other cycle. A ``GROUPS=1`` slice must be refused at elaboration or match the
+       model for both groups.
+
+On the RTL before 1b5d28b 10 of the 15 cases fail: ``slice_idle`` is high at cycle ``p + 12``
+after a last pixel at ``p``, and the budget written then cuts the tile to 15 words, and at
+``GROUPS=1`` word 1 lacks outputs 4 to 7. At one pixel a cycle the next pixel hides the gap, so
+those cases pass on both. On 1b5d28b all 15 pass. With one busy term of the slice removed at a
+time, 20 of 27 copies fail. The seven that pass drop a rate-loop term (the row delay is busy
+whenever it is), the packer's ``draining`` (``buffer_full`` covers it), the packer's
+``out_valid`` (idle then rises one cycle after the last word, outside the window) or
+``rebuild_tail`` (idle rises 2 cycles earlier after a rebuild).
+
 Clock sweep
 -----------
 
@@ -553,9 +592,10 @@ edges from a recorded edge and needed the phase to move fast. Each fix has a com
 There is no erratum, no design fix and no pending row, and the layouts did not change. The
 failing seeds, the traces and the fixes are in ``runs/r11_bench_sweep.rst``.
 
-``make bench-sweep`` (``scripts/bench_sweep``) builds the testbench once from release 1.1's
-sources and once from metal revision 1's patched copies, and runs all twelve runs with eight
-seeds each (the run's own seed ``s``, then ``s + 100`` to ``s + 700``) at 21 points: ``clk``
+``make bench-sweep`` (``scripts/bench_sweep``) builds the testbench once as the top's design
+file gives it (metal revision 1's register block, testbench and model) and once as the slice's
+design file gives it (release 1.1's register block and testbench around the slice), and runs
+every run of each with eight seeds each (the run's own seed ``s``, then ``s + 100`` to ``s + 700``) at 21 points: ``clk``
 0.834, 0.86, 0.90, 0.938, 0.95, 1.00 and 1.25 ns against ``reg_clk`` 9.992, 10.000 and
 10.008 ns. The points are named by the periods simulated. Where the two periods give fewer than
 16 phases of ``reg_clk`` against ``clk`` (0.834 against 10.008, and 0.90, 1.00 and 1.25 against
@@ -569,7 +609,8 @@ period holds no request, or where a run reports other clocks than the point's. I
 ``sweep.csv`` (point, run, seed, outcome) and ``summary.txt`` in ``build/bench_sweep/full`` and
 fails on any failing run. CI runs ``make bench-sweep-ci``: ``clk`` 0.938 against 10.008 ns and
 0.834 against 9.992 ns, so both directions of drift and the core periods of 1.0667 GHz and
-1.2 GHz, with three seeds of every run on both sources (144 runs).
+1.2 GHz, with three seeds of every run on both sources (150 runs: thirteen runs of the top's
+design file and twelve of the slice's).
 
 In r11 on 5486759 all 4,032 runs pass (two sources, 21 points, twelve runs, eight seeds), and
 the ``COMMIT`` requests of every point cover the whole ``clk`` period. With that testbench,
@@ -603,6 +644,11 @@ Not covered
   there, but not the RTL's own behaviour.
 * The limit of 8 tiles between admission and address issue is not seen at the pins and is not
   checked.
+* The slice tests take ``slice_idle`` to follow a pixel or a rebuild write by 2 cycles, which
+  the interface does not state, so a configuration write in the cycle after a pixel is never
+  made. They run fixed seeds, and their expected words come from the model that the RTL was
+  written against. A reset inside a tile, weights written without a rebuild, a framing restart
+  on a partial tile and credit delays other than 0 and 400 cycles are not run at the slice.
 * An ``INDEX`` read in the very cycle of the index write is not aimed at. Reads during traffic
   only touch entries whose tile has started on W.
 * The window of *Commit* leaves cycles 2 and 3 open for the request synchronizer, so a design
