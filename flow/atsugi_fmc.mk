@@ -22,6 +22,10 @@ export M7_STRAP_OFFSET := 2.0
 # Revision A's memories take M7 at the core pitch only.
 export MEMORY_M7_PITCH :=
 export MEMORY_M7_OFFSET :=
+# The chip's floorplan holds the block's pins where release 1.1 put them, so every pin takes
+# that layout's layer, place and shape (flow/atsugi_fmc_pins.def), whatever the placer would
+# choose for a changed netlist.
+export PIN_REFERENCE_DEF := flow/atsugi_fmc_pins.def
 
 # SCAN
 # Synchronizer first stages stay out of the chains.
