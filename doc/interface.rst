@@ -205,6 +205,15 @@ The port is a four-phase handshake on ``reg_clk``. ``reg_write``, ``reg_addr`` a
 ``reg_wdata`` are stable from the rise of ``reg_req`` to the rise of ``reg_ack``. A new request
 may rise only after ``reg_ack`` has fallen. Each access crosses to ``clk`` and back, so it takes
 about six ``reg_clk`` cycles, and a commit takes as long as the block needs to empty.
+``reg_ack`` is seen high at the fourth ``reg_clk`` edge after the edge that first sees
+``reg_req`` high.
+
+The core takes no access for 64 ``clk`` cycles after ``rst_n`` ends, so an access held over a
+reset or requested soon after it is answered late. Counted from the first ``reg_clk`` edge after
+the later release to the edge that sees ``reg_ack`` high, it takes up to 12, 13 and 15 ``reg_clk``
+cycles at a ``clk`` of 0.8333, 0.9375 and 1.25 ns after ``rst_n`` alone or after both resets,
+and up to 8 after ``reg_rst_n`` alone. A request held through the reset waits for the reset as
+well.
 
 Register map
 ------------
@@ -385,12 +394,15 @@ Reset behaviour
        ``m_axi_bready`` is low. ``act_ready``, ``m_axi_awvalid`` and ``m_axi_wvalid`` fall at
        the first ``clk`` edge after ``rst_n`` falls. The ``INDEX`` entries are not cleared. A
        register request that is pending or arrives during the reset is held and carried out
-       after the reset has ended, late as Register port gives. No ``reg_ack`` is given for
+       after the reset has ended, late as Register port gives (up to 15 ``reg_clk`` cycles
+       from the release). No ``reg_ack`` is given for
        logic that is in reset.
    * - ``reg_rst_n`` alone
      - The register side returns to idle with ``reg_ack`` low. An access that the core has
        started is finished there, so its effect may or may not be seen, and its acknowledge
-       is discarded. The next request is started only after that access has finished.
+       is discarded. An acknowledge already high when ``reg_rst_n`` falls is still seen at
+       the next ``reg_clk`` edge, with its read data, and that edge clears both. The next
+       request is started only after that access has finished.
    * - Both
      - Both sides return to their reset state.
 
