@@ -56,21 +56,26 @@ REVB_SHARED_FROM := 2
 # LAST HOLD MISSES
 # Sign-off read hold 3.6 to 6.1 ps short at SS, TT and FF at act_ready alone, with 18 ps of setup
 # left there (run g6). The repair before saw setup tighter on its own extraction and left it. A
-# scripted stage mends such ends with one delay cell each, at all three corners. Its own full
-# extraction read hold at act_ready within 0.2 ps of sign-off but setup 8.4 ps below it (run g7),
-# so its setup margin stands 8.4 ps under the 2 ps that sign-off should keep. Sign-off then read
-# hold 5.0 ps below this stage's figure at one data register (pin_data[58], 4.9 ps here against
-# -0.1 at sign-off, run g8), so the hold margin stands at 7 ps. Where no cell reaches it, as at act_ready, whose hold sign-off read within 0.2 ps of
-# this stage, the cell that lifts hold most is taken, and up to three cells an end go in so
-# that revision B's act_ready, 13.4 ps short at SS (run g11), can take one on each of its
-# fast branches. An end is mended once it is over 2 ps.
+# scripted stage mends such ends with one delay cell each, at all three corners, and reads the
+# SDC on its own extraction, so that the port budgets count from the register that sign-off
+# takes as the mean arrival. Read on a tree without wires, that register's arrival lay 8 ps
+# before sign-off's (run g7) and 16 ps after it (run g12). The margins stand 5 ps (hold) and
+# 3 ps (setup) over sign-off's bars for the per-corner choice of that register, which the stage
+# makes once for all three corners. Where no cell reaches the hold margin, as at act_ready, the
+# cell that lifts hold most is taken, and up to three cells an end go in so that revision B's
+# act_ready, 13.4 ps short at SS (run g11), can take one on each of its fast branches. An end is
+# mended once it is over 2 ps.
 export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL
-export ECO_HOLD_MARGIN := 7
+export ECO_HOLD_MARGIN := 5
 export ECO_HOLD_FLOOR := 2
 export ECO_ROUNDS := 3
 # The smallest delay cell adds about 18 ps at SS.
 export ECO_SMALLEST_DELAY := 18
-export ECO_SETUP_MARGIN := -6.4
+export ECO_SETUP_MARGIN := 3
+# Sign-off read setup 15 to 21 ps short at SS on 110 west inputs, each with 10 to 19 ps of
+# hold at FF (run g12), so the stage also gives back hold delay on the setup paths of ends under
+# the setup margin while every end behind keeps the hold margin.
+export ECO_SETUP_PASS := 1
 
 # PINS
 # Every pin takes the layer, place and shape of 1.x's revision A, so that the grade drops into

@@ -3,11 +3,9 @@ source $::env(FLOW_DIR)/read_stage.tcl
 # EXTRACTED WIRES
 # Sign-off times hold at SS, TT and FF, each alone, and the repair before this stage saw SS and
 # FF together on its own selective extraction. This stage reads all three corners on a full
-# extraction of the routed design.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS)/$::env(STAGE)_start.spef
-foreach corner $corners {
-    read_spef -corner $corner $::env(RESULTS)/$::env(STAGE)_start.spef
+# extraction of the routed design, made before the SDC is read (SDC_ON_EXTRACTION).
+if {!([info exists ::env(SDC_ON_EXTRACTION)] && $::env(SDC_ON_EXTRACTION))} {
+    error "eco: the stage needs SDC_ON_EXTRACTION"
 }
 set_propagated_clock [all_clocks]
 
@@ -128,6 +126,98 @@ foreach end $ends {
         [expr {[llength $taken] ? "takes [join $taken {, }]" : "left"}] $before_hold $hold $before_setup [endpoint_slack $pin max]]
 }
 puts "eco: $mended of [llength $ends] ends reach the floor of $hold_floor ps with new cells"
+
+# SETUP AT THE LAST ENDS
+# The hold margin above stands up to 5 ps over sign-off's reading at some ends, and the setup
+# margin 8.4 ps under it, so an end can leave this stage short of setup at sign-off while it
+# keeps hold to spare. Each end under the setup margin tries every hold buffer on its worst
+# setup path, taken out or given another delay cell, and keeps the change that gains most setup
+# while every end behind the buffer keeps the hold margin at every corner.
+proc setup_path_hold_buffers {pin} {
+    set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    set found {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $point_pin]
+        if {[regexp {^(hold|eco_hold_)[0-9]+$} [get_full_name $cell]]} {
+            lappend found [list $cell $point_pin]
+        }
+    }
+    return $found
+}
+
+# A buffer is taken out, or its cell replaced, by its name, which a trial keeps.
+proc apply_setup_change {name change} {
+    set cell [get_cells $name]
+    if {[llength $cell] != 1} {
+        error "eco: no single cell $name"
+    }
+    if {$change eq "remove"} {
+        remove_buffers $cell
+    } else {
+        unset_dont_use $change
+        replace_cell $cell $change
+        set_dont_use $change
+    }
+}
+
+if {[info exists ::env(ECO_SETUP_PASS)] && $::env(ECO_SETUP_PASS)} {
+    set setup_ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_margin] {
+        lappend setup_ends [get_full_name [get_property $path endpoint]]
+    }
+    set setup_ends [lsort -unique $setup_ends]
+    puts "eco: [llength $setup_ends] ends under a setup margin of $setup_margin ps"
+    set gained 0
+    foreach end $setup_ends {
+        set pin [get_pins $end]
+        set before_setup [endpoint_slack $pin max]
+        set before_hold [endpoint_slack $pin min]
+        set taken {}
+        for {set round 0} {$round < $::env(ECO_ROUNDS) && [endpoint_slack $pin max] < $setup_margin} {incr round} {
+            set best [list [endpoint_slack $pin max]]
+            foreach pair [setup_path_hold_buffers $pin] {
+                lassign $pair cell output
+                set name [get_full_name $cell]
+                set master [get_property [get_lib_cells -of_objects $cell] name]
+                set ends_behind [get_fanout -from $output -endpoints_only]
+                foreach change [concat remove [lsearch -all -inline -not -exact $::env(ECO_HOLD_CELLS) $master]] {
+                    begin_trial
+                    apply_setup_change $name $change
+                    set trial_setup [endpoint_slack $pin max]
+                    set trial_hold 1e9
+                    foreach behind $ends_behind {
+                        if {![get_property $behind is_port]} {
+                            set trial_hold [expr {min($trial_hold, [endpoint_slack $behind min])}]
+                        }
+                    }
+                    end_trial -undo
+                    puts [format "eco: %s with %s %s, setup %.1f ps, hold behind %.1f ps" $end $name $change \
+                        $trial_setup $trial_hold]
+                    if {$trial_hold >= $hold_margin && $trial_setup > [lindex $best 0] + 0.5} {
+                        set best [list $trial_setup $name $change]
+                    }
+                }
+            }
+            if {[llength $best] == 1} {
+                break
+            }
+            lassign $best trial_setup name change
+            apply_setup_change $name $change
+            lappend taken "$name $change"
+        }
+        if {[llength $taken]} {
+            incr gained
+        }
+        puts [format "eco: %s %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" $end \
+            [expr {[llength $taken] ? "takes [join $taken {, }]" : "left"}] $before_setup [endpoint_slack $pin max] \
+            $before_hold [endpoint_slack $pin min]]
+    }
+    puts "eco: $gained of [llength $setup_ends] ends gain setup"
+}
 
 # ROUTE THE CHANGE
 detailed_placement

@@ -14,8 +14,20 @@ if {$::env(PORT_BUFFERS)} {
 }
 
 # Behind the clock tree the port budgets count from the mean arrival at the port registers,
-# which the SDC finds only with the tree marked as built.
+# which the SDC finds only with the tree marked as built. The SDC picks the register nearest
+# that mean when it is read, so a stage on a routed database that sets SDC_ON_EXTRACTION reads
+# it on extracted wires, as sign-off does. Read before any wire, it picked a register whose
+# arrival on the wires lay up to 16 ps from sign-off's choice (run g12).
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {[info exists ::env(SDC_ON_EXTRACTION)] && $::env(SDC_ON_EXTRACTION)} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    source $::env(FLOW_DIR)/layer_rc.tcl
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(RESULTS)/$::env(STAGE)_start.spef
+    foreach corner $corners {
+        read_spef -corner $corner $::env(RESULTS)/$::env(STAGE)_start.spef
+    }
+}
 read_sdc $::env(SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -74,7 +74,7 @@ $(eval $(call revb_stage,4_place,$(REVB_DIR)/2_grid.hash,$(REVB_DIR)/2_grid.odb,
 $(eval $(call revb_stage,5_cts,$(REVB_DIR)/4_place.hash,$(REVB_DIR)/4_place.odb,cts.tcl,$(CTS_SETTINGS) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS) clock_taps.tcl report.tcl,$(REPAIR_SDC)))
 $(eval $(call revb_stage,6_groute,$(REVB_DIR)/5_cts.hash,$(REVB_DIR)/5_cts.odb,global_route.tcl,$(ROUTE_SETTINGS) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
 $(eval $(call revb_stage,7_droute,$(REVB_DIR)/6_groute.hash,$(REVB_DIR)/6_groute.odb,detail_route.tcl,$(ROUTE_SETTINGS) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS),$(REPAIR_SDC)))
-revb_7_eco_ENV := $(REVB_REPAIR_ENV) CORNERS="slow typical fast"
+revb_7_eco_ENV := $(REVB_REPAIR_ENV) CORNERS="slow typical fast" SDC_ON_EXTRACTION=1
 ifneq ($(ECO_HOLD_CELLS),)
 $(eval $(call revb_stage,7_eco,$(REVB_DIR)/7_droute.hash,$(REVB_DIR)/7_droute.odb,eco_timing.tcl,$(ROUTE_SETTINGS) $(ECO_SETTINGS_TIMING) REVB_HOLD_MARGIN,$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))
 endif
