@@ -149,6 +149,17 @@ proc setup_path_hold_buffers {pin} {
     return $found
 }
 
+# The layout tool keeps a buffer next to a port, or on a net with dont_touch.
+proc touches_port {name} {
+    foreach pin [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [$net isDoNotTouch])} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # A buffer is taken out, or its cell replaced, by its name, which a trial keeps.
 proc apply_setup_change {name change} {
     set cell [get_cells $name]
@@ -183,8 +194,16 @@ if {[info exists ::env(ECO_SETUP_PASS)] && $::env(ECO_SETUP_PASS)} {
                 lassign $pair cell output
                 set name [get_full_name $cell]
                 set master [get_property [get_lib_cells -of_objects $cell] name]
+                # A cell with dont_touch stays, and only a plain buffer can be taken out.
+                if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+                    continue
+                }
+                set changes [lsearch -all -inline -not -exact $::env(ECO_HOLD_CELLS) $master]
+                if {[string match BUF* $master] && ![touches_port $name]} {
+                    set changes [concat remove $changes]
+                }
                 set ends_behind [get_fanout -from $output -endpoints_only]
-                foreach change [concat remove [lsearch -all -inline -not -exact $::env(ECO_HOLD_CELLS) $master]] {
+                foreach change $changes {
                     begin_trial
                     apply_setup_change $name $change
                     set trial_setup [endpoint_slack $pin max]
