@@ -194,7 +194,7 @@ $(eval $(call stage,6_groute,$(PNR_DIR)/5_cts.hash,$(PNR_DIR)/5_cts.odb,global_r
 $(eval $(call stage,7_droute,$(PNR_DIR)/6_groute.hash,$(PNR_DIR)/6_groute.odb,detail_route.tcl,$(ROUTE_SETTINGS),$(STAGE_SCRIPTS),$(REPAIR_SDC)))
 # A level that lists ECO_HOLD_CELLS mends the last hold misses by script on the routed database
 # (flow/eco_timing.tcl) between the route and the final stage.
-ECO_SETTINGS_TIMING := ECO_HOLD_CELLS ECO_HOLD_MARGIN ECO_HOLD_FLOOR ECO_SETUP_MARGIN ECO_ROUNDS ECO_SMALLEST_DELAY ECO_SETUP_PASS
+ECO_SETTINGS_TIMING := ECO_HOLD_CELLS ECO_HOLD_MARGIN ECO_HOLD_FLOOR ECO_SETUP_MARGIN ECO_ROUNDS ECO_SMALLEST_DELAY ECO_SETUP_PASS ECO_SETUP_REPAIR
 7_eco_ENV := $(REPAIR_ENV) CORNERS="slow typical fast" SDC_ON_EXTRACTION=1
 ifneq ($(ECO_HOLD_CELLS),)
 $(eval $(call stage,7_eco,$(PNR_DIR)/7_droute.hash,$(PNR_DIR)/7_droute.odb,eco_timing.tcl,$(ROUTE_SETTINGS) $(ECO_SETTINGS_TIMING),$(STAGE_SCRIPTS) report.tcl,$(REPAIR_SDC)))

@@ -65,7 +65,10 @@ REVB_SHARED_FROM := 2
 # cell that lifts hold most is taken, and up to three cells an end go in so that revision B's
 # act_ready, 13.4 ps short at SS (run g11), can take one on each of its fast branches. An end is
 # mended once it is over 2 ps.
-export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL
+# RVT delay cells give the finest step where a delay cell already on the path takes another
+# (act_ready, 1.1 ps short at FF with 10.5 ps of setup at SS in run g12).
+export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL \
+	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 export ECO_HOLD_MARGIN := 5
 export ECO_HOLD_FLOOR := 2
 export ECO_ROUNDS := 3
@@ -76,6 +79,7 @@ export ECO_SETUP_MARGIN := 3
 # hold at FF (run g12), so the stage also gives back hold delay on the setup paths of ends under
 # the setup margin while every end behind keeps the hold margin.
 export ECO_SETUP_PASS := 1
+export ECO_SETUP_REPAIR := 1
 
 # PINS
 # Every pin takes the layer, place and shape of 1.x's revision A, so that the grade drops into

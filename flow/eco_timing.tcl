@@ -17,6 +17,15 @@ proc endpoint_slack {pin delay} {
     return [get_property [lindex $paths 0] slack]
 }
 
+# SETUP REPAIR
+# Where ECO_SETUP_REPAIR is set, the layout tool first repairs setup on these wires against the
+# stage's setup margin, for ends whose path holds no delay cell to give back, such as revision
+# B's scan inputs into the slices (23 ps short here in run g12, where the repair before the
+# stage had timed the port budgets from another register).
+if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
 # HOLD CELLS AT THE LAST ENDS
 # Each end under the hold margin gets the smallest delay cell that lifts hold over the margin
 # and leaves setup over its own margin at every corner, tried and taken back one at a time. An
@@ -70,6 +79,14 @@ proc worst_setup_behind {load} {
     return $worst
 }
 
+# A delay cell already on the path may also take another of the listed cells, a finer step
+# than a cell more where an end's setup leaves less room than the smallest cell takes.
+proc replace_hold_cell {name master} {
+    unset_dont_use $master
+    replace_cell [get_cells $name] $master
+    set_dont_use $master
+}
+
 set mended 0
 set index 0
 foreach end $ends {
@@ -106,18 +123,47 @@ foreach end $ends {
                 set reaches [expr {$trial_hold >= $hold_margin}]
                 set best_reaches [expr {[lindex $best 0] >= $hold_margin}]
                 if {($reaches && !$best_reaches) || (!$reaches && !$best_reaches && $trial_hold > [lindex $best 0] + 0.5)} {
-                    set best [list $trial_hold $master $load $inst $location]
+                    set best [list $trial_hold $master $load $inst $location insert]
+                }
+            }
+            set name [$inst getName]
+            if {![regexp {^(hold|eco_hold_)[0-9]+$} $name] || [$inst isDoNotTouch]} {
+                continue
+            }
+            foreach master $::env(ECO_HOLD_CELLS) {
+                if {$master eq [[$inst getMaster] getName]} {
+                    continue
+                }
+                begin_trial
+                replace_hold_cell $name $master
+                set trial_hold [endpoint_slack $pin min]
+                set trial_setup [worst_setup_behind $load]
+                end_trial -undo
+                puts [format "eco: %s at %s as %s, hold %.1f ps, setup behind %.1f ps" $end $name $master \
+                    $trial_hold $trial_setup]
+                if {$trial_setup < $setup_margin} {
+                    continue
+                }
+                set reaches [expr {$trial_hold >= $hold_margin}]
+                set best_reaches [expr {[lindex $best 0] >= $hold_margin}]
+                if {($reaches && !$best_reaches) || (!$reaches && !$best_reaches && $trial_hold > [lindex $best 0] + 0.5)} {
+                    set best [list $trial_hold $master $load $inst $location replace]
                 }
             }
         }
         if {[llength $best] == 1} {
             break
         }
-        lassign $best hold master load inst location
-        insert_hold_cell $master $load $inst $location $index
+        lassign $best hold master load inst location kind
+        if {$kind eq "replace"} {
+            replace_hold_cell [$inst getName] $master
+            lappend taken "$master at [$inst getName]"
+        } else {
+            insert_hold_cell $master $load $inst $location $index
+            lappend taken "$master before [get_full_name $load]"
+            incr index
+        }
         set hold [endpoint_slack $pin min]
-        lappend taken "$master before [get_full_name $load]"
-        incr index
     }
     if {$hold >= $hold_floor && [llength $taken]} {
         incr mended
