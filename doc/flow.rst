@@ -88,7 +88,8 @@ Stages
      - 6 s
    * - ``1_floorplan``
      - ``floorplan_<level>.tcl``
-     - Outline, rows, tracks, macros, blockages, pins
+     - Outline, rows, tracks, macros, blockages, pins (the top's copied from
+       ``flow/atsugi_fmc_pins.def``, release 1.1's, written by ``scripts/pin_reference``)
      - 2 s
      - 5 s
    * - ``2_grid``
@@ -122,6 +123,14 @@ Stages
      - Detailed route, antenna check
      - 9 s
      - 22 s
+   * - ``7_eco``
+     - ``eco_timing.tcl``
+     - Top only. The SDC read on the stage's own extraction, so that port budgets count from the
+       register that sign-off takes as the mean clock arrival; hold delay given back on the
+       setup paths of ends under a 3 ps setup margin, and one delay cell at a time for ends under
+       a 5 ps hold margin, each judged at SS, TT and FF; incremental route
+     -
+     - 295 s
    * - ``8_final``
      - ``final.tcl``
      - Fillers, netlist, chain order, extraction, reports
