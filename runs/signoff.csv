@@ -2,19 +2,19 @@ name,figure,value
 atsugi_fmc,bench_act_bytes_per_cycle,32
 atsugi_fmc,bench_axi_bytes_per_cycle,16
 atsugi_fmc,bench_cycles,9968
-atsugi_fmc,cell_area_um2,3878.79
+atsugi_fmc,cell_area_um2,3888.54
 atsugi_fmc,core_area_um2,80386
 atsugi_fmc,die_area_um2,81732.9
 atsugi_fmc,excepted_endpoints,174
 atsugi_fmc,exceptions,10
-atsugi_fmc,hold_slack_ns,0.006227
+atsugi_fmc,hold_slack_ns,0.005511
 atsugi_fmc,max_delays_ns,0.9375
 atsugi_fmc,period_ns,0.9375
-atsugi_fmc,power_mw,173.229
-atsugi_fmc,setup_slack_ns,0.002642
-atsugi_fmc,synth_cells,16368
-atsugi_fmc,timed_endpoints,24562
-atsugi_fmc,wire_length_um,281529
+atsugi_fmc,power_mw,174
+atsugi_fmc,setup_slack_ns,0.002643
+atsugi_fmc,synth_cells,16408
+atsugi_fmc,timed_endpoints,24566
+atsugi_fmc,wire_length_um,284989
 atsugi_fmc_1200,bench_act_bytes_per_cycle,32
 atsugi_fmc_1200,bench_axi_bytes_per_cycle,16
 atsugi_fmc_1200,bench_cycles,10647
@@ -50,19 +50,19 @@ atsugi_fmc_m1,wire_length_um,281980
 atsugi_fmc_revb,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb,bench_cycles,9968
-atsugi_fmc_revb,cell_area_um2,3893.9
+atsugi_fmc_revb,cell_area_um2,3918.42
 atsugi_fmc_revb,core_area_um2,72229.1
 atsugi_fmc_revb,die_area_um2,73559.6
 atsugi_fmc_revb,excepted_endpoints,174
 atsugi_fmc_revb,exceptions,10
-atsugi_fmc_revb,hold_slack_ns,0.008884
+atsugi_fmc_revb,hold_slack_ns,0.009809
 atsugi_fmc_revb,max_delays_ns,0.9375
 atsugi_fmc_revb,period_ns,0.9375
-atsugi_fmc_revb,power_mw,173.232
-atsugi_fmc_revb,setup_slack_ns,0.012967
-atsugi_fmc_revb,synth_cells,16368
-atsugi_fmc_revb,timed_endpoints,24562
-atsugi_fmc_revb,wire_length_um,281993
+atsugi_fmc_revb,power_mw,173.792
+atsugi_fmc_revb,setup_slack_ns,0.007298
+atsugi_fmc_revb,synth_cells,16408
+atsugi_fmc_revb,timed_endpoints,24566
+atsugi_fmc_revb,wire_length_um,284596
 atsugi_fmc_revb_1200,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb_1200,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb_1200,bench_cycles,10647
@@ -98,30 +98,30 @@ atsugi_fmc_revb_m1,wire_length_um,282460
 fmc_slice,bench_act_bytes_per_cycle,32
 fmc_slice,bench_axi_bytes_per_cycle,16
 fmc_slice,bench_cycles,9968
-fmc_slice,cell_area_um2,4139.76
+fmc_slice,cell_area_um2,4142.82
 fmc_slice,core_area_um2,9395.42
 fmc_slice,die_area_um2,9818.83
 fmc_slice,excepted_endpoints,0
 fmc_slice,exceptions,4
-fmc_slice,hold_slack_ns,0.00451
+fmc_slice,hold_slack_ns,0.004683
 fmc_slice,period_ns,0.9375
-fmc_slice,power_mw,24.5864
-fmc_slice,setup_slack_ns,0.029483
-fmc_slice,synth_cells,21180
+fmc_slice,power_mw,24.7777
+fmc_slice,setup_slack_ns,0.055067
+fmc_slice,synth_cells,21127
 fmc_slice,timed_endpoints,24198
-fmc_slice,wire_length_um,164637
+fmc_slice,wire_length_um,165119
 fmc_slice_1200,bench_act_bytes_per_cycle,32
 fmc_slice_1200,bench_axi_bytes_per_cycle,16
 fmc_slice_1200,bench_cycles,10647
-fmc_slice_1200,cell_area_um2,4112.64
+fmc_slice_1200,cell_area_um2,4126.07
 fmc_slice_1200,core_area_um2,9395.42
 fmc_slice_1200,die_area_um2,9818.83
 fmc_slice_1200,excepted_endpoints,0
 fmc_slice_1200,exceptions,4
-fmc_slice_1200,hold_slack_ns,0.005312
+fmc_slice_1200,hold_slack_ns,0.004278
 fmc_slice_1200,period_ns,0.8333
-fmc_slice_1200,power_mw,27.4589
-fmc_slice_1200,setup_slack_ns,0.037034
-fmc_slice_1200,synth_cells,20606
+fmc_slice_1200,power_mw,27.4772
+fmc_slice_1200,setup_slack_ns,0.037277
+fmc_slice_1200,synth_cells,20652
 fmc_slice_1200,timed_endpoints,24194
-fmc_slice_1200,wire_length_um,163545
+fmc_slice_1200,wire_length_um,163772
