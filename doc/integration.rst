@@ -516,3 +516,7 @@ checks pass, flat timing across the hierarchy included (revision A setup +2.4 ps
 +4.6 ps at FF, revision B +12.8 ps and +4.6 ps, in metal revision 1). Each level's drop stays
 within its share of the 2.5% (slice 0.41%, top 1.53% in revision A and 1.52% in revision B).
 ``signoff run --release`` then passed on both metal revision 1 levels on that checkout.
+
+The layouts built from this tree carry the RTL fixes of ``1b5d28b`` on release 1.2's register
+map, with release 1.1's pins and outlines, and are no release yet. The run record
+``runs/r12_fix_layouts.rst`` gives their state, and the README their figures.

@@ -330,7 +330,17 @@ survivor, and the slice figures below.
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
 
-Both levels meet their bars. The top check took 1,025 s. It reported a failure only for the
+On the RTL of 1b5d28b, whose slice and AXI master changed, the draw changed too. Run r12 gave
+27 of 30 and 19 of 20 at ``atsugi_fmc``, with one mutant set aside by the check (the index
+memory's enable stuck high), and 29 of 30 and 18 of 20 at ``fmc_slice``. The top's survivors are
+its mutants 1, 5 and 17 and control mutant 97. Mutant 1 drops the pipeline and rate-loop terms
+of ``slice_idle`` in slice 2, which the top reads only with the block empty, as for top 2 below;
+the slice tests fail on the same change (13 of 15 cases, ``slice_idle`` high while a tile is in
+the slice). Mutants 5 and 17 are top 5 and top 17 below. Control mutant 97 stops the reset from
+opening the clock gate of a table entry of slice 2, and is equivalent for the reason of top 1,
+since the rebuild writes every entry before a pixel reads it.
+
+The figures of the earlier draw follow. Both levels meet their bars. The top check took 1,025 s. It reported a failure only for the
 row ``atsugi_fmc:mutants:all`` of ``signoff/pending``, under which nothing failed any more, and
 that row has since been removed (``signoff/pending`` is empty). Top 13 is caught by the close race (see below). For each of the four
 survivors at the top and the six at the slice level, the table below gives the reason why no

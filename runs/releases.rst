@@ -192,6 +192,14 @@ function checks passed on all five levels. The layouts did not change. The sweep
 are described in *Atsugi-FMC verification*, section Clock sweep, and the failures and fixes in
 ``r11_bench_sweep.rst``.
 
+Three RTL faults followed (``1b5d28b``): AXI write data waited for the address handshake, so a
+slave that holds ``m_axi_awready`` until it sees ``m_axi_wvalid`` hung the block;
+``slice_idle`` rose for one cycle while a tile's last pixel was in the quantizer; and a
+one-group slice dropped channels 4 to 7. Every level of both grades was laid out again with both
+tops on release 1.2's register block and release 1.1's pins, and the metal-only ECO left the
+build (it runs at ``983ef13``). Runs r12 and g12 signed the new layouts off
+(``r12_fix_layouts.rst``). They are no release yet.
+
 Open after release 1.2
 ----------------------
 
