@@ -531,3 +531,63 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - 4,112.6
      - ``g1_grade_closure.rst``
+   * - r12
+     - ``fmc_slice``
+     - new layout after the RTL fixes; whole sign-off run, SIGNOFF PASS
+     - +55.1
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 4,142.8
+     - ``r12_fix_layouts.rst``
+   * - r12
+     - ``atsugi_fmc``
+     - new layout, release 1.1's pins, hold stage; whole sign-off run, SIGNOFF OPEN (design: thirteen bench runs)
+     - +2.6
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r12_fix_layouts.rst``
+   * - r12
+     - ``atsugi_fmc_revb``
+     - laid out from r12's revision A; whole sign-off run, SIGNOFF OPEN (design: thirteen bench runs)
+     - +7.3
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r12_fix_layouts.rst``
+   * - g12
+     - ``fmc_slice_1200``
+     - new layout after the RTL fixes; whole sign-off run, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 4,126.1
+     - ``r12_fix_layouts.rst``
+   * - g12
+     - ``atsugi_fmc_1200``
+     - new layout, hold stage on its own extraction; whole sign-off run, SIGNOFF FAIL (hold at act_ready, stale pending rows)
+     - +5.4
+     - 0
+     - -1.1 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r12_fix_layouts.rst``
+   * - g12
+     - ``atsugi_fmc_revb_1200``
+     - laid out from g12's revision A; whole sign-off run, SIGNOFF FAIL (scan inputs, stale pending rows)
+     - -16.4
+     - -23.8
+     - +2.2 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r12_fix_layouts.rst``

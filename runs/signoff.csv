@@ -18,19 +18,19 @@ atsugi_fmc,wire_length_um,284989
 atsugi_fmc_1200,bench_act_bytes_per_cycle,32
 atsugi_fmc_1200,bench_axi_bytes_per_cycle,16
 atsugi_fmc_1200,bench_cycles,10647
-atsugi_fmc_1200,cell_area_um2,3976.67
+atsugi_fmc_1200,cell_area_um2,3929.88
 atsugi_fmc_1200,core_area_um2,80386
 atsugi_fmc_1200,die_area_um2,81732.9
 atsugi_fmc_1200,excepted_endpoints,174
 atsugi_fmc_1200,exceptions,10
-atsugi_fmc_1200,hold_slack_ns,0.001481
+atsugi_fmc_1200,hold_slack_ns,-0.001087
 atsugi_fmc_1200,max_delays_ns,0.8333
 atsugi_fmc_1200,period_ns,0.8333
-atsugi_fmc_1200,power_mw,84.6164
-atsugi_fmc_1200,setup_slack_ns,-0.005298
-atsugi_fmc_1200,synth_cells,16452
+atsugi_fmc_1200,power_mw,194.407
+atsugi_fmc_1200,setup_slack_ns,0.005386
+atsugi_fmc_1200,synth_cells,16365
 atsugi_fmc_1200,timed_endpoints,24566
-atsugi_fmc_1200,wire_length_um,282071
+atsugi_fmc_1200,wire_length_um,285859
 atsugi_fmc_m1,bench_act_bytes_per_cycle,32
 atsugi_fmc_m1,bench_axi_bytes_per_cycle,16
 atsugi_fmc_m1,bench_cycles,9968
@@ -66,19 +66,19 @@ atsugi_fmc_revb,wire_length_um,284596
 atsugi_fmc_revb_1200,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb_1200,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb_1200,bench_cycles,10647
-atsugi_fmc_revb_1200,cell_area_um2,3967.47
+atsugi_fmc_revb_1200,cell_area_um2,3974.58
 atsugi_fmc_revb_1200,core_area_um2,72229.1
 atsugi_fmc_revb_1200,die_area_um2,73559.6
 atsugi_fmc_revb_1200,excepted_endpoints,174
 atsugi_fmc_revb_1200,exceptions,10
-atsugi_fmc_revb_1200,hold_slack_ns,0.002548
+atsugi_fmc_revb_1200,hold_slack_ns,0.002203
 atsugi_fmc_revb_1200,max_delays_ns,0.8333
 atsugi_fmc_revb_1200,period_ns,0.8333
-atsugi_fmc_revb_1200,power_mw,84.4015
-atsugi_fmc_revb_1200,setup_slack_ns,0.013251
-atsugi_fmc_revb_1200,synth_cells,16452
+atsugi_fmc_revb_1200,power_mw,194.37
+atsugi_fmc_revb_1200,setup_slack_ns,-0.016446
+atsugi_fmc_revb_1200,synth_cells,16365
 atsugi_fmc_revb_1200,timed_endpoints,24566
-atsugi_fmc_revb_1200,wire_length_um,281374
+atsugi_fmc_revb_1200,wire_length_um,287686
 atsugi_fmc_revb_m1,bench_act_bytes_per_cycle,32
 atsugi_fmc_revb_m1,bench_axi_bytes_per_cycle,16
 atsugi_fmc_revb_m1,bench_cycles,9968
