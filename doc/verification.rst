@@ -166,6 +166,11 @@ Runs
        read at walking-one and walking-zero addresses. A release past the written entries is
        clamped. Releases racing index writes. A commit releases all.
      - S4, *Ordering on shared resources*
+   * - ``+test=awready_after_w``
+     - A slave that holds ``m_axi_awready`` until it has seen ``m_axi_wvalid``, as AXI4 allows,
+       at full rate and then with random ready and bubbles. A response comes only after both
+       the address and the last beat of its burst. The RTL before 1b5d28b ends on the watchdog.
+     - *AXI4 write master*
    * - ``+test=min_resets +seed=4``
      - Both resets at their minimum length (16 ``clk`` and 4 ``reg_clk`` cycles) from a random
        start, together with a random skew, and alone. Both together at each odd core cycle of
