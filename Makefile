@@ -166,7 +166,7 @@ REPAIR_ENV := CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1 SDC=$(CURDIR)/$(REP
 # $(call stage,STAGE,PREVIOUS FINGERPRINT,PREVIOUS OUTPUT,SCRIPT,SETTINGS,SOURCED SCRIPTS,OTHER INPUTS)
 define stage
 $(PNR_DIR)/$1.hash: $2 $7 FORCE
-	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl $(addsuffix /$1.tcl,$(STAGE_HOOK_BASE))),$$(call settings,$5) $$(TOOL_VERSIONS))
+	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl $(addsuffix /$1.tcl,$(STAGE_HOOK_BASE))),$$(call settings,$5) $$(LAYOUT_VERSIONS))
 
 $(PNR_DIR)/$1.odb: $(PNR_DIR)/$1.hash | $3
 	@echo "$(NAME) $1"
@@ -176,7 +176,9 @@ $(PNR_DIR)/$1.odb: $(PNR_DIR)/$1.hash | $3
 	echo "$1 $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_DIR)/runtime.txt
 endef
 
-STAGE_SCRIPTS := libraries.tcl read_stage.tcl save_stage.tcl layer_rc.tcl
+# Stages on a routed layout have it extracted by OpenROAD, as sign-off does (flow/extraction.tcl).
+LAYOUT_VERSIONS = $(TOOL_VERSIONS) extraction $(shell openroad -version 2>&1 | head -1)
+STAGE_SCRIPTS := libraries.tcl read_stage.tcl save_stage.tcl layer_rc.tcl extraction.tcl signoff_parasitics.tcl reference_override.tcl
 
 $(eval $(call stage,1_floorplan,$(SYNTH_DIR)/netlist.hash,$(NETLIST),floorplan_$(LEVEL).tcl,$(FLOORPLAN_SETTINGS),$(STAGE_SCRIPTS) read_design.tcl pin_reference.tcl,$(SLICE_VIEW_FILES) $(PIN_REFERENCE_DEF)))
 $(eval $(call stage,2_grid,$(PNR_DIR)/1_floorplan.hash,$(PNR_DIR)/1_floorplan.odb,grid_$(LEVEL).tcl,$(GRID_SETTINGS),$(STAGE_SCRIPTS)))

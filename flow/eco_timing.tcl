@@ -2,8 +2,9 @@ source $::env(FLOW_DIR)/read_stage.tcl
 
 # EXTRACTED WIRES
 # Sign-off times hold at SS, TT and FF, each alone, and the repair before this stage saw SS and
-# FF together on its own selective extraction. This stage reads all three corners on a full
-# extraction of the routed design, made before the SDC is read (SDC_ON_EXTRACTION).
+# FF together on its own selective extraction. This stage reads all three corners on sign-off's
+# extraction of the routed design, made before the SDC is read (SDC_ON_EXTRACTION), with the
+# port budgets counted as sign-off counts them at each corner.
 if {!([info exists ::env(SDC_ON_EXTRACTION)] && $::env(SDC_ON_EXTRACTION))} {
     error "eco: the stage needs SDC_ON_EXTRACTION"
 }
@@ -295,6 +296,6 @@ detailed_route -output_drc $::env(RESULTS)/$::env(STAGE)_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 64 -verbose 1
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+signoff_extraction $::env(STAGE)_end
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

@@ -13,12 +13,10 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(RESULTS)/$::env(STAGE)
 write_scan_chains $::env(RESULTS)/scan_chains.txt
 
 # EXTRACTION
-# The database is saved first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS)/$::env(STAGE).spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS)/$::env(STAGE).spef
-}
+# The SPEF, which the slice's views and the report read, is sign-off's extraction of the saved
+# layout (flow/extraction.tcl).
+source $::env(FLOW_DIR)/extraction.tcl
+signoff_extraction $::env(STAGE)
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/report.tcl

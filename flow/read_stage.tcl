@@ -14,21 +14,19 @@ if {$::env(PORT_BUFFERS)} {
 }
 
 # Behind the clock tree the port budgets count from the mean arrival at the port registers,
-# which the SDC finds only with the tree marked as built. The SDC picks the register nearest
-# that mean when it is read, so a stage on a routed database that sets SDC_ON_EXTRACTION reads
-# it on extracted wires, as sign-off does. Read before any wire, it picked a register whose
-# arrival on the wires lay up to 16 ps from sign-off's choice (run g12).
+# which the SDC finds only with the tree marked as built. A stage on a routed database that sets
+# SDC_ON_EXTRACTION extracts it as sign-off does and reads the SPEF at every corner before the
+# SDC, and counts the budgets from the register that matches sign-off's choice at each corner
+# (flow/extraction.tcl). Read before any wire, the helper picked a register whose arrival on the
+# wires lay up to 16 ps from sign-off's choice (run g12).
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+set stage_sdc $::env(SDC)
 if {[info exists ::env(SDC_ON_EXTRACTION)] && $::env(SDC_ON_EXTRACTION)} {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    source $::env(FLOW_DIR)/layer_rc.tcl
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(RESULTS)/$::env(STAGE)_start.spef
-    foreach corner $corners {
-        read_spef -corner $corner $::env(RESULTS)/$::env(STAGE)_start.spef
-    }
+    source $::env(FLOW_DIR)/extraction.tcl
+    signoff_extraction $::env(STAGE)_start
+    set stage_sdc [signoff_references $::env(STAGE)_start $::env(SDC)]
 }
-read_sdc $::env(SDC)
+read_sdc $stage_sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -34,7 +34,7 @@ revb_8_final_ENV := $(REVB_REPAIR_ENV)
 # $(call revb_stage,STAGE,PREVIOUS FINGERPRINT,PREVIOUS OUTPUT,SCRIPT,SETTINGS,SOURCED SCRIPTS,OTHER INPUTS)
 define revb_stage
 $(REVB_DIR)/$1.hash: $2 $7 FORCE
-	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl),$$(call settings,$5) $$(TOOL_VERSIONS))
+	@$$(call fingerprint,$$@,$2 $(addprefix flow/,$4 $6) $(FUNC_SDC) $7 $(wildcard $(STAGE_HOOKS)/$1.tcl),$$(call settings,$5) $$(LAYOUT_VERSIONS))
 
 $(REVB_DIR)/$1.odb: $(REVB_DIR)/$1.hash | $3
 	@echo "atsugi_fmc_revb $1"
