@@ -74,8 +74,7 @@
       "+test=index_release",
       "+test=min_resets +seed=4",
       "+test=random +seed=1",
-      "+test=random +seed=2 +reg_period_ns=9.996",
-      "+test=awready_after_w"
+      "+test=random +seed=2 +reg_period_ns=9.996"
     ]
   },
   "spec": "doc/interface.rst",
