@@ -36,7 +36,7 @@ export SLICE_VIEWS := $(CURDIR)/build/pnr/fmc_slice$(GRADE_SUFFIX)
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth place cts route gds abstract picture picture-routed equivalence-synth equivalence-place \
 	synth-slice place-slice route-slice gds-slice abstract-slice equivalence-slice synth-top place-top \
-	route-top gds-top images images-routed ci ci-checks ci-signoff signoff check-floorplan-final \
+	route-top gds-top images images-routed ci ci-checks ci-signoff signoff signoff-layouts signoff-1200 check-floorplan-final \
 	check-slvt-final cost clean bench-sweep bench-sweep-ci
 
 # LEVELS
@@ -278,21 +278,24 @@ doc/images/$(NAME)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(LE
 		|| { tail -5 $(PNR_DIR)/picture_routed.log; exit 1; }
 
 # SIGN-OFF
-# Every level is rebuilt to GDS and signed off whole, the slice first, because the top's run
-# reads the slice's, then revision B, which is laid out from revision A. The project's own checks
-# and the pin comparison of the two revisions read the slice's and revision A's sign-off folders
-# and revision B's layout, so they run beside revision B's sign-off. Flat timing of revision B
-# reads the parasitics of its run, so it runs last. The 1.2 GHz grade follows. Each step prints
-# one line, and the target fails when any of them does.
+# Every level of both grades is rebuilt to GDS, 1.x's first, since the grade takes its pins from
+# 1.x's floorplans. The layouts are made one make at a time, because two makes that fingerprint
+# the same stage at once collide. The sign-off runs invoke no make, so they go side by side: both
+# slices first, because a top's run reads its slice's, then the four tops at
+# SIGNOFF_TOP_JOBS jobs each. Four whole top runs side by side took 50 to 55 minutes and fitted
+# in 47 GB (runs r12 and g12). The project's own checks read the runs' folders and follow them,
+# one make at a time. Each step prints one line, and the target fails when any of them does.
 SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
-SIGNOFF_JOBS := 8
+SIGNOFF_LEVELS_1200 := fmc_slice_1200 atsugi_fmc_1200 atsugi_fmc_revb_1200
+SIGNOFF_SLICE_JOBS := 7
+SIGNOFF_TOP_JOBS := 4
 # The run renews runs/signoff.csv, whose figures the record check compares.
 SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
-	check-slvt-final check-rate-loop compare-pins check-slice-tests
-SIGNOFF_LATE_CHECKS := check-flat-timing-revb
+	check-slvt-final check-rate-loop compare-pins check-slice-tests check-flat-timing-revb
 
-signoff_level = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
+# $(call signoff_level,LEVEL,JOBS): the level's line goes to signoff_levels.txt
+signoff_level = signoff run signoff/$1.toml -j $2 $(SIGNOFF_RECORD) --out build/signoff/$1_full \
 	> build/signoff/$1_full.log 2>&1; \
 	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/$1_full.log | tail -1); \
 	echo "$1: $${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_levels.txt; \
@@ -307,52 +310,48 @@ own_checks = for check in $1; do \
 		fi; \
 	done
 
-signoff:
-	$(MAKE) gds-slice abstract-slice gds-top
-	$(MAKE) revb
+signoff: signoff-layouts
 	@mkdir -p build/signoff $(CHECKS_DIR); \
 	rm -f $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
 	status=0; \
-	for level in fmc_slice atsugi_fmc; do \
-		$(call signoff_level,$${level}) || status=1; \
+	( $(call signoff_level,fmc_slice,$(SIGNOFF_SLICE_JOBS)) ) & slice=$$!; \
+	( $(call signoff_level,fmc_slice_1200,$(SIGNOFF_SLICE_JOBS)) ) & slice_1200=$$!; \
+	wait $$slice || status=1; \
+	wait $$slice_1200 || status=1; \
+	tops=""; \
+	for level in atsugi_fmc atsugi_fmc_revb atsugi_fmc_1200 atsugi_fmc_revb_1200; do \
+		( $(call signoff_level,$$level,$(SIGNOFF_TOP_JOBS)) ) & tops="$$tops $$!"; \
 	done; \
-	( $(call own_checks,$(SIGNOFF_CHECKS)) > $(CHECKS_DIR)/signoff_checks.txt ) & checks=$$!; \
-	$(call signoff_level,atsugi_fmc_revb) || status=1; \
-	wait $$checks || status=1; \
-	$(call own_checks,$(SIGNOFF_LATE_CHECKS)) >> $(CHECKS_DIR)/signoff_checks.txt; \
+	for top in $$tops; do wait $$top || status=1; done; \
+	$(call own_checks,$(SIGNOFF_CHECKS)) > $(CHECKS_DIR)/signoff_checks.txt; \
 	cat $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
-	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS) $(SIGNOFF_LATE_CHECKS)) \
+	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS)) \
 		|| status=1; \
-	$(MAKE) signoff-1200 || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
 
-# SIGN-OFF OF THE 1.2 GHZ GRADE
-# The grade's slice is signed off first, because the tops' runs read it. Both revisions of the
-# grade are independent of each other once laid out, so their runs go side by side at
-# SIGNOFF_JOBS_1200 jobs each, and the grade's own checks follow. Revision A's whole run took 73
-# minutes at 6 jobs beside revision B's and the slice's, with a largest process of 13.4 GB, and
-# the slice's 27 minutes with 5.2 GB (runs g11 and s2), so both revisions fit side by side in
-# 47 GB on 15 cores.
-SIGNOFF_JOBS_1200 := 6
-signoff_level_1200 = signoff run signoff/$1.toml -j $(SIGNOFF_JOBS_1200) $(SIGNOFF_RECORD) --out build/signoff/$1_full \
-	> build/signoff/$1_full.log 2>&1; \
-	verdict=$$(grep -o "SIGNOFF [A-Z]*" build/signoff/$1_full.log | tail -1); \
-	echo "$1: $${verdict:-no verdict}" >> $(CHECKS_DIR)/signoff_levels_1200.txt; \
-	test "$$verdict" = "SIGNOFF PASS"
+signoff-layouts:
+	$(MAKE) gds-slice abstract-slice gds-top
+	$(MAKE) revb
+	$(MAKE) gds-slice-1200 abstract-slice-1200 gds-top-1200
+	$(MAKE) revb-1200
 
+# SIGN-OFF OF THE 1.2 GHZ GRADE ALONE
+# The grade's slice is signed off first, because the tops' runs read it, then both revisions
+# side by side, and the grade's own checks follow.
 signoff-1200:
 	$(MAKE) gds-slice-1200 abstract-slice-1200 gds-top-1200
 	$(MAKE) revb-1200
 	@mkdir -p build/signoff $(CHECKS_DIR); \
-	rm -f $(CHECKS_DIR)/signoff_levels_1200.txt; \
+	rm -f $(CHECKS_DIR)/signoff_levels.txt; \
 	status=0; \
-	$(call signoff_level_1200,fmc_slice_1200) || status=1; \
-	( $(call signoff_level_1200,atsugi_fmc_1200) ) & top_a=$$!; \
-	( $(call signoff_level_1200,atsugi_fmc_revb_1200) ) & top_b=$$!; \
+	$(call signoff_level,fmc_slice_1200,$(SIGNOFF_SLICE_JOBS)) || status=1; \
+	( $(call signoff_level,atsugi_fmc_1200,$(SIGNOFF_TOP_JOBS)) ) & top_a=$$!; \
+	( $(call signoff_level,atsugi_fmc_revb_1200,$(SIGNOFF_TOP_JOBS)) ) & top_b=$$!; \
 	wait $$top_a || status=1; \
 	wait $$top_b || status=1; \
 	$(MAKE) grade-checks || status=1; \
-	cat $(CHECKS_DIR)/signoff_levels_1200.txt; \
+	cat $(CHECKS_DIR)/signoff_levels.txt; \
 	exit $$status
 
 # Floorplan and threshold-voltage rules on the final layouts. Revision A's outline is judged with

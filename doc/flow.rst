@@ -45,7 +45,7 @@ Running
      - The testbench over seeds and clock periods (*Atsugi-FMC verification*, section Clock
        sweep)
    * - ``make signoff``
-     - Every released level to GDS, the sign-off command whole on each, then the own checks and
+     - Every level of both grades to GDS, the sign-off command whole on each, then the own checks and
        the pin comparisons, one line each (see Sign-off run)
    * - ``make handoff``
      - GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both revisions and of the
@@ -125,8 +125,9 @@ Stages
      - 22 s
    * - ``7_eco``
      - ``eco_timing.tcl``
-     - Top only. The SDC read on the stage's own extraction, so that port budgets count from the
-       register that sign-off takes as the mean clock arrival; hold delay given back on the
+     - Top only. The SDC read on sign-off's extraction (see Extraction on routed stages), with
+       port budgets counted from the register that matches sign-off's reference register at
+       each corner; hold delay given back on the
        setup paths of ends under a 3 ps setup margin, and one delay cell at a time for ends under
        a 5 ps hold margin, each judged at SS, TT and FF; incremental route
      -
@@ -429,10 +430,36 @@ Fill, GDS and views
 -------------------
 
 The final stage fills every gap in the rows with ``FILLER`` and ``FILLERxp5`` cells of all three
-threshold voltages, writes the database and the DEF, and only then extracts parasitics with the
-platform's rules, because extraction drops the router's patches. It also writes the netlist
-without physical cells (``8_final.v``), the SPEF and the scan chain order. The reports at the
-end are taken with both corners loaded on the extracted parasitics.
+threshold voltages, writes the database and the DEF, and then has the DEF extracted as sign-off
+extracts it (see Extraction on routed stages). It also writes the netlist without physical
+cells (``8_final.v``), the SPEF and the scan chain order. The reports at the end are taken with
+both corners loaded on that SPEF.
+
+Extraction on routed stages
+---------------------------
+
+Sign-off extracts the routed DEF in OpenROAD with the kit's via resistances, and times one
+corner a session. The layout tool's own extraction differed from it: on run g12's revision B of
+the grade, clock nets had 10.6% more capacitance, the mean clock arrival at SS came 10.4 ps
+earlier, and ``scan_in[3]`` read +8.3 ps at SS where the same timer read -12.7 ps on sign-off's
+SPEF and sign-off -16.4 ps. The hold stage and the final stage therefore write the layout as
+DEF and have OpenROAD extract it the same way (``flow/signoff_parasitics.tcl``, started from
+``flow/extraction.tcl``). The SPEF is read at every corner of the session, and the final SPEF
+is the one from which the slice's views are written.
+
+Port budgets count from the register clock pin nearest the mean clock arrival. With one corner
+loaded, the port helper names a different register at SS, TT and FF, and registers that lie at
+the mean differ by some picoseconds in their early and late arrivals, so a register picked with
+every corner loaded counted the budgets up to 4 ps off sign-off's. Before its SDC, the hold stage
+therefore runs the helper in one OpenROAD session a corner on that SPEF, as sign-off does, and
+reads from each the named register and the early and late arrivals of every rising-edge
+register. It takes the register whose arrivals come nearest to those of the named ones at every
+corner, and its copy of the SDC (``<stage>_start.sdc``, ``flow/reference_override.tcl``) counts
+each port budget from it. On run g12's revision B of the grade that register lay within 2.09 ps
+of sign-off's at every corner for ``clk`` and within 0.03 ps for ``reg_clk``, and the stage read
+``scan_in[3]`` at -15.1 ps against sign-off's -16.4 ps. Stages before routing have no wires to
+extract; their budgets count from the helper's register on estimated wires, and the hold
+stage's margins (5 ps hold, 3 ps setup) take up what is left.
 
 ``scan_chains.txt`` lists each chain from its ``scan_in`` port to its ``scan_out`` port, one
 element a line: ``flop`` with the instance, ``lockup`` for the lockup latch, ``slice`` with the
@@ -562,7 +589,7 @@ Slice views
 -----------
 
 The slice LEF (``write_abstract_lef -bloat_occupied_layers``) and one timing view for each corner
-(slow, typical, fast) are written from the routed slice, with its extracted parasitics and its
+(slow, typical, fast) are written from the routed slice, with sign-off's extraction of it and its
 clock tree. Each view is written in a session that loads only its own corner, from the ``func``
 SDC without its ``set_driving_cell`` line, which would otherwise be counted into every arc.
 
@@ -593,16 +620,17 @@ both (runs revb_exp1 and revb_exp3, ``--only ir``).
 Sign-off run
 ------------
 
-``make signoff`` rebuilds the slice, revision A and revision B to GDS and runs the ``signoff``
-command whole on each level, the slice first, then revision A, then revision B. The project's
-own checks run beside revision B's sign-off: scan shift on every chain of both levels,
-four-state outputs after reset, the resets from a random start, flat timing of revision A in
-both modes, the floorplan and SLVT rules on the final layouts of both revisions, the rate-loop
-bound, the pin comparison of the two revisions and the slice tests. Flat timing across
-revision B's hierarchy follows revision B's sign-off. The 1.2 GHz grade follows
-(``make signoff-1200``). The run prints one line per level and per check and ends non-zero on
-any failure. Only SIGNOFF PASS from the ``signoff`` command counts
-as signed off. The time of each release's run is in ``runs/releases.rst``.
+``make signoff`` rebuilds the six levels of both grades to GDS, one make at a time (1.x's first,
+since the grade takes its pins from 1.x's floorplans), and then runs the ``signoff`` command
+whole on each level: both slices side by side at 7 jobs each, then the four tops side by side
+at 4 jobs each. The project's own checks follow: scan shift on every chain of both 1.x levels,
+four-state outputs after reset, the resets from a random start, flat timing of both 1.x
+revisions in both modes, the floorplan and SLVT rules on the final layouts of both revisions,
+the rate-loop bound, the pin comparison of the two revisions and the slice tests, and then the
+grade's own checks (``make grade-checks``). The run prints one line per level and per check and
+ends non-zero on any failure. Only SIGNOFF PASS from the ``signoff`` command counts as signed
+off. ``make signoff-1200`` runs the grade alone. The time of each release's run is in
+``runs/releases.rst``.
 
 After it, ``make handoff`` writes GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
 both revisions and of the slice into ``build/handoff/``. Each folder also lists its level's spare

@@ -69,9 +69,9 @@ Checks
        ``m_axi_awready`` is low, at most 16 bursts outstanding.
    * - ``m_axi_w*``
      - Data, strobe and ``m_axi_wlast`` of every beat, held while ``m_axi_wready`` is low. A
-       beat may come before the address of its burst, and the run ``awready_after_w`` holds
-       ``m_axi_awready`` until ``m_axi_wvalid`` is seen. A response comes only after both the
-       address and the burst's last beat.
+       beat may come before the address of its burst, and the run ``backpressure`` ends with a
+       slave that holds ``m_axi_awready`` until ``m_axi_wvalid`` is seen. A response comes only
+       after both the address and the burst's last beat.
    * - ``m_axi_bready``
      - Low in reset and at the first edge after release, high from the fourth edge on.
    * - ``seq_tile_done``, ``seq_tile_id``
@@ -159,18 +159,15 @@ Runs
      - Random AW and W ready, write responses after 1 to 60 cycles, 5 to 30% error responses,
        source bubbles. A phase with responses after 300 to 400 cycles reaches 16 outstanding
        bursts. A base of ``0x12345F90`` splits bursts at 4 KiB. ``AXI_ERRORS`` counted and
-       cleared.
+       cleared. The run ends with a slave that holds ``m_axi_awready`` until it has seen
+       ``m_axi_wvalid``, as AXI4 allows, at full rate and then with random ready and bubbles;
+       ``+test=awready_after_w`` runs these two layers alone.
      - S2, *AXI4 write master*
    * - ``+test=index_release``
      - Admission stops at 256 unreleased entries and resumes after ``INDEX_RELEASE``. Entries
        read at walking-one and walking-zero addresses. A release past the written entries is
        clamped. Releases racing index writes. A commit releases all.
      - S4, *Ordering on shared resources*
-   * - ``+test=awready_after_w``
-     - A slave that holds ``m_axi_awready`` until it has seen ``m_axi_wvalid``, as AXI4 allows,
-       at full rate and then with random ready and bubbles. A response comes only after both
-       the address and the last beat of its burst. The RTL before 1b5d28b ends on the watchdog.
-     - *AXI4 write master*
    * - ``+test=min_resets +seed=4``
      - Both resets at their minimum length (16 ``clk`` and 4 ``reg_clk`` cycles) from a random
        start, together with a random skew, and alone. Both together at each odd core cycle of
@@ -624,8 +621,8 @@ period holds no request, or where a run reports other clocks than the point's. I
 ``sweep.csv`` (point, run, seed, outcome) and ``summary.txt`` in ``build/bench_sweep/full`` and
 fails on any failing run. CI runs ``make bench-sweep-ci``: ``clk`` 0.938 against 10.008 ns and
 0.834 against 9.992 ns, so both directions of drift and the core periods of 1.0667 GHz and
-1.2 GHz, with three seeds of every run on both sources (150 runs: thirteen runs of the top's
-design file and twelve of the slice's).
+1.2 GHz, with three seeds of every run on both sources (144 runs: the twelve runs of the top's
+design file and the twelve of the slice's).
 
 In r11 on 5486759 all 4,032 runs pass (two sources, 21 points, twelve runs, eight seeds), and
 the ``COMMIT`` requests of every point cover the whole ``clk`` period. With that testbench,

@@ -71,7 +71,7 @@ The history of each release is in [runs/releases.rst](runs/releases.rst).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with the SRAM models in `rtl/models/` |
 | `model/` | Bit-exact reference model in Python and the generator of `tests/cases/` |
-| `tb/` | Self-checking testbench of the top (`atsugi_fmc_tb`, thirteen runs) and the slice's own testbench |
+| `tb/` | Self-checking testbench of the top (`atsugi_fmc_tb`, twelve runs) and the slice's own testbench |
 | `designs/` | Design file of each level: sources and testbench runs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Layout stages (floorplan, grid, scan, placement, hold stage, views, revision B), settings and the top's pin DEF |
@@ -86,7 +86,7 @@ The history of each release is in [runs/releases.rst](runs/releases.rst).
 ## Building and testing
 
 The project needs the tools named in [tools/README.rst](tools/README.rst), the `signoff`
-command, Verilator, OpenROAD (for pictures), Python 3 with pytest, and the ASAP7 platform of
+command, Verilator, OpenROAD (the routed stages' extraction, as sign-off's, and pictures), Python 3 with pytest, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. The build folder is `build/`.
 
 The test command, which CI runs, is:
@@ -103,7 +103,7 @@ bench as `atsugi_fmc` but runs them at 0.8333 ns, so its checks are not left out
 constraint checks run on all six levels, on the placed DEF of each slice and revision A and on
 the synthesized netlist of revision B, which CI does not lay out. The slice tests, the model's
 self-tests, the own checks' self-tests, the comparison of the grade's constraints with their
-generator and the bench sweep's 150 runs complete it. Gate-level simulation and every check of
+generator and the bench sweep's 144 runs complete it. Gate-level simulation and every check of
 a routed layout are left to the whole sign-off runs. `.ci/run` with an empty HOME exited 0 in 19 minutes (1,153 s, 19 of 19 parts) on a clean clone of `1d2f554`, beside two whole sign-off runs on 8 of the 15 cores. Its own time-out is 40 minutes.
 
 The sign-off run is `make signoff`, and `make handoff` writes the delivered views after it
@@ -119,7 +119,6 @@ grade's own checks (`make grade-checks`).
 
 `signoff/pending` lists what is open. The 1.2 GHz grade is not signed off (revision A: hold at `u_input.act_ready`, 1.1 ps; revision B: setup from the scan inputs into `u_slice_0`, 16.4 ps; flat timing of both), and neither are the 1.0667 GHz tops while the design check allows twelve bench runs. No release record, `--release` run or hand-off views were made of these layouts. The other open items are these:
 
-- **Thirteen bench runs.** The top's design files run `awready_after_w` beside the twelve runs, and the `signoff` command's design check allows twelve, so no top level can give SIGNOFF PASS (a `tool:` row in `signoff/pending`). The `bench`, `gatesim` and `mutants` checks still run and judge all thirteen.
 - **Metal revision 1 tests.** The flag set under a saturated `AXI_ERRORS` is not simulated ([runs/releases.rst](runs/releases.rst), section Open after release 1.2).
 - **Drifting clocks needed.** Some runs need the phase of the two clocks to move, and the sweep runs without delays ([*Atsugi-FMC verification*](doc/verification.rst), section Clock sweep).
 - **Top mutant 13.** A design that closed admission one cycle earlier or later would also pass ([*Atsugi-FMC verification*](doc/verification.rst), sections Mutants and Not covered).
