@@ -10,7 +10,11 @@ SLICE_TEST_VERILATOR := sh -c "d=$$(dirname {files}); verilator --binary --timin
 	|| (grep %Error $$d/verilator_build.log; exit 3) && $$d/obj/sim \"$$@\"" sh
 RESET_START_SIMULATOR := $(CHECK_SIMULATOR) --two-state=random:{seed} --two-state-module {module}
 SCAN_SIMULATOR := poppy sim -nospecify --threads 2 --build-threads 2 -f {files} --top {top}
-CHECK_TIMER := laypnr -exit -no_splash -threads 2 {script}
+# Flat timing runs in OpenSTA, the timer of sign-off, and names its reference registers in
+# OpenROAD, as sign-off does. The layout tool's timer read hold at FF 3.4 ps short of sign-off's
+# on an OA332x1 arc at act_ready (run g13 layouts, revision B of the grade), on the same SPEF.
+CHECK_TIMER := sta -no_init -no_splash -exit -threads 2 {script}
+CHECK_REFERENCE_TIMER := openroad -exit -no_splash -no_init -threads 2 {script}
 final_netlist = build/signoff/$1_full/layout/final.v
 final_parasitics = build/signoff/$1_full/parasitics
 placed_netlist = $(CHECKS_DIR)/$1/placed.v
@@ -57,14 +61,14 @@ check-rate-loop:
 check-flat-timing:
 	scripts/check_flat_timing --top-netlist $(call final_netlist,atsugi_fmc) --slice-netlist $(call final_netlist,fmc_slice) \
 		--parasitics $(call final_parasitics,atsugi_fmc) $(call final_parasitics,fmc_slice) \
-		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final --timer '$(CHECK_TIMER)'
+		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final --timer '$(CHECK_TIMER)' --reference-timer '$(CHECK_REFERENCE_TIMER)'
 
 # Revision B links the same slices to its own top netlist and parasitics, so it runs after that
 # revision's sign-off has extracted them.
 check-flat-timing-revb:
 	scripts/check_flat_timing --top-netlist $(call final_netlist,atsugi_fmc_revb) --slice-netlist $(call final_netlist,fmc_slice) \
 		--parasitics $(call final_parasitics,atsugi_fmc_revb) $(call final_parasitics,fmc_slice) \
-		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final_revb --timer '$(CHECK_TIMER)'
+		--slice-views $(SLICE_DIR) --work $(CHECKS_DIR)/flat_final_revb --timer '$(CHECK_TIMER)' --reference-timer '$(CHECK_REFERENCE_TIMER)'
 
 check-flat-timing-placed: placed-netlists
 	scripts/check_flat_timing --top-netlist $(call placed_netlist,atsugi_fmc) --slice-netlist $(call placed_netlist,fmc_slice) \
