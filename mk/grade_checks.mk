@@ -201,7 +201,7 @@ define grade_flat_timing
 	$(foreach level,$1 fmc_slice_1200,$(foreach corner,SS FF,$(call $3,$(level),$4)/$(corner).spef)))
 scripts/check_flat_timing --top-netlist $(call $2,$1,$4) --slice-netlist $(call $2,fmc_slice_1200,$4) \
 	--parasitics $(call $3,$1,$4) $(call $3,fmc_slice_1200,$4) --slice-views $(GRADE_SLICE) $(GRADE_FLAT_SDC) \
-	--work $(GRADE_CHECKS_DIR)/$4 --timer '$(CHECK_TIMER)'
+	--work $(GRADE_CHECKS_DIR)/$4 --timer '$(CHECK_TIMER)' --reference-timer '$(CHECK_REFERENCE_TIMER)'
 endef
 
 check-flat-timing-1200:

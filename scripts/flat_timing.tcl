@@ -15,9 +15,24 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
 # The top's sign-off sees the slices as timing views, so its port budgets count from the mean
 # clock arrival at the top's own registers. Linked flat, the slices' registers would move that
 # mean, so a first session links the views, reads the constraints and writes them out with the
-# reference register that they chose, and the flat session reads those.
+# reference register that they chose, and the flat session reads those. The first session runs
+# in the timer that sign-off uses (the check's --reference-timer), so that it names sign-off's
+# register: registers at the mean differ by some picoseconds in their early and late arrivals,
+# and the layout tool's timer named another one.
 if {$::env(REFERENCE_SDC) ne ""} {
     read_liberty $::env(SLICE_VIEW)
+    # Sign-off's timer, OpenROAD, links a netlist only to the cells' LEF (READ_LEF).
+    if {[info exists ::env(READ_LEF)] && $::env(READ_LEF)} {
+        set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+        read_lef $lef_dir/asap7_tech_1x_201209.lef
+        foreach vt {R L SL} {
+            read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+        }
+        foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
+            read_lef $lef_dir/$macro.lef
+        }
+        read_lef [file dirname $::env(SLICE_VIEW)]/fmc_slice.lef
+    }
     read_verilog $::env(TOP_NETLIST)
     link_design atsugi_fmc
     if {$::env(TOP_SPEF) ne ""} {
@@ -48,14 +63,14 @@ proc read_parasitics {} {
     }
 }
 
+# The parasitics are read once, before the constraints, as sign-off's timing session reads them.
+# OpenSTA reads a hierarchical SPEF a second time on top of the first.
 read_parasitics
-# The netlists carry their clock trees, so the constraints take port budgets from the mean
-# clock arrival and every clock is propagated.
+# The netlists carry their clock trees, and the constraints name the reference registers of the
+# first session, so every clock is propagated.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-# A load set by the constraints is timed from the parasitics read after it.
-read_parasitics
 
 # REPORT
 puts "flat cells [llength [get_cells -hierarchical *]] nets [llength [get_nets -hierarchical *]] slices [llength [get_cells u_slice_*]]"
