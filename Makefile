@@ -320,7 +320,7 @@ signoff: signoff-layouts
 	wait $$slice_1200 || status=1; \
 	tops=""; \
 	for level in atsugi_fmc atsugi_fmc_revb atsugi_fmc_1200 atsugi_fmc_revb_1200; do \
-		( $(call signoff_level,$$level,$(SIGNOFF_TOP_JOBS)) ) & tops="$$tops $$!"; \
+		( $(call signoff_level,$${level},$(SIGNOFF_TOP_JOBS)) ) & tops="$$tops $$!"; \
 	done; \
 	for top in $$tops; do wait $$top || status=1; done; \
 	$(call own_checks,$(SIGNOFF_CHECKS)) > $(CHECKS_DIR)/signoff_checks.txt; \
