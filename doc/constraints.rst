@@ -20,7 +20,9 @@ slice each have one SDC file per mode:
      - ``constraints/fmc_slice_shift.sdc``
 
 Each file stands alone and sources only the sign-off port helper (``/opt/signoff/sdc.tcl``), so
-that synthesis, layout and sign-off read the same text. Times are in ps and loads in fF, the
+that synthesis, layout and sign-off read the same text. The hold stage reads a copy with one line
+after the helper, which gives each clock the reference register that matches sign-off's at every
+corner (*Atsugi-FMC flow*, section Extraction on routed stages). Times are in ps and loads in fF, the
 units of the ASAP7 libraries. The sign-off configurations give the same figures in ns.
 
 Clocks, uncertainty and derates

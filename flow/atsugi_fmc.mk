@@ -53,12 +53,12 @@ export CLOCK_DELAY_MATCH := reg_clk:clk
 export MACRO_CLOCK_PINS := fakeregfile_64x64/rclk fakeregfile_64x64/wclk fakeram7_256x32/clk
 
 # LAST TIMING MISSES
-# With 1.1's pins sign-off read setup 20 to 23 ps short at SS on 50 west inputs, whose hold at
-# FF stood 44 ps and more over its bar (run r12). The repair behind the tree had timed the port
-# budgets from a register picked before any wire. A scripted stage on the routed database reads
-# the SDC on its own extraction, gives back hold delay on the setup paths of ends under the setup
-# margin, and mends hold misses with one delay cell at a time, at SS, TT and FF
-# (flow/eco_timing.tcl). Its margins stand 5 ps (hold) and 3 ps (setup) over sign-off's bars.
+# The repair behind the tree times the port budgets from a register picked before any wire. A
+# scripted stage on the routed database reads sign-off's extraction at SS, TT and FF, with the
+# port budgets counted from the register that matches sign-off's at every corner, gives back
+# hold delay on the setup paths of ends under the setup margin, and mends hold misses with one
+# delay cell at a time (flow/eco_timing.tcl). Its margins stand 5 ps (hold) and 3 ps (setup) over
+# sign-off's bars.
 export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
 export ECO_HOLD_MARGIN := 5
 export ECO_HOLD_FLOOR := 2

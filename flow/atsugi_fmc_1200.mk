@@ -54,19 +54,15 @@ REVB_HOLD_MARGIN := 4
 REVB_SHARED_FROM := 2
 
 # LAST HOLD MISSES
-# Sign-off read hold 3.6 to 6.1 ps short at SS, TT and FF at act_ready alone, with 18 ps of setup
-# left there (run g6). The repair before saw setup tighter on its own extraction and left it. A
-# scripted stage mends such ends with one delay cell each, at all three corners, and reads the
-# SDC on its own extraction, so that the port budgets count from the register that sign-off
-# takes as the mean arrival. Read on a tree without wires, that register's arrival lay 8 ps
-# before sign-off's (run g7) and 16 ps after it (run g12). The margins stand 5 ps (hold) and
-# 3 ps (setup) over sign-off's bars for the per-corner choice of that register, which the stage
-# makes once for all three corners. Where no cell reaches the hold margin, as at act_ready, the
-# cell that lifts hold most is taken, and up to three cells an end go in so that revision B's
-# act_ready, 13.4 ps short at SS (run g11), can take one on each of its fast branches. An end is
-# mended once it is over 2 ps.
-# RVT delay cells give the finest step where a delay cell already on the path takes another
-# (act_ready, 1.1 ps short at FF with 10.5 ps of setup at SS in run g12).
+# The repair before the stage reads its own estimates, on which hold at act_ready and setup at
+# the west inputs read some picoseconds off sign-off. A scripted stage on the routed database
+# reads sign-off's extraction at SS, TT and FF, with the port budgets counted from the register
+# that matches sign-off's at every corner (flow/extraction.tcl), and mends each end under the
+# hold margin with one delay cell at a time. The margins stand 5 ps (hold) and 3 ps (setup) over
+# sign-off's bars, for what the layout tool's timer reads otherwise than sign-off's. Where no cell
+# reaches the hold margin, the cell that lifts hold most while setup keeps its margin is taken,
+# up to three cells an end, and an end is mended once it is over 2 ps. RVT delay cells give the
+# finest step where a delay cell already on the path takes another.
 export ECO_HOLD_CELLS := HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 export ECO_HOLD_MARGIN := 5
@@ -75,9 +71,9 @@ export ECO_ROUNDS := 3
 # The smallest delay cell adds about 18 ps at SS.
 export ECO_SMALLEST_DELAY := 18
 export ECO_SETUP_MARGIN := 3
-# Sign-off read setup 15 to 21 ps short at SS on 110 west inputs, each with 10 to 19 ps of
-# hold at FF (run g12), so the stage also gives back hold delay on the setup paths of ends under
-# the setup margin while every end behind keeps the hold margin.
+# The west inputs carry hold delay from the repair before, so the stage also gives back hold
+# delay on the setup paths of ends under the setup margin while every end behind keeps the hold
+# margin, after repairing setup on the routed wires.
 export ECO_SETUP_PASS := 1
 export ECO_SETUP_REPAIR := 1
 
