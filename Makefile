@@ -281,14 +281,15 @@ doc/images/$(NAME)_routed.png: $(PNR_DIR)/8_final.odb flow/picture.tcl flow/$(LE
 # Every level of both grades is rebuilt to GDS, 1.x's first, since the grade takes its pins from
 # 1.x's floorplans. The layouts are made one make at a time, because two makes that fingerprint
 # the same stage at once collide. The sign-off runs invoke no make, so they go side by side: both
-# slices first, because a top's run reads its slice's, then the four tops at
-# SIGNOFF_TOP_JOBS jobs each. Four whole top runs side by side took 50 to 55 minutes and fitted
-# in 47 GB (runs r12 and g12). The project's own checks read the runs' folders and follow them,
-# one make at a time. Each step prints one line, and the target fails when any of them does.
+# slices first, because a top's run reads its slice's, then the tops two at a time at
+# SIGNOFF_TOP_JOBS jobs each, 1.x's pair and then the grade's. With all four tops side by side
+# the kernel ended one run for want of memory (run r13). The project's own checks read the runs'
+# folders and follow them, one make at a time. Each step prints one line, and the target fails
+# when any of them does.
 SIGNOFF_LEVELS := fmc_slice atsugi_fmc atsugi_fmc_revb
 SIGNOFF_LEVELS_1200 := fmc_slice_1200 atsugi_fmc_1200 atsugi_fmc_revb_1200
 SIGNOFF_SLICE_JOBS := 7
-SIGNOFF_TOP_JOBS := 4
+SIGNOFF_TOP_JOBS := 7
 # The run renews runs/signoff.csv, whose figures the record check compares.
 SIGNOFF_RECORD := --record
 SIGNOFF_CHECKS := check-scan-shift check-four-state check-reset-start check-flat-timing check-floorplan-final \
@@ -318,11 +319,13 @@ signoff: signoff-layouts
 	( $(call signoff_level,fmc_slice_1200,$(SIGNOFF_SLICE_JOBS)) ) & slice_1200=$$!; \
 	wait $$slice || status=1; \
 	wait $$slice_1200 || status=1; \
-	tops=""; \
-	for level in atsugi_fmc atsugi_fmc_revb atsugi_fmc_1200 atsugi_fmc_revb_1200; do \
-		( $(call signoff_level,$${level},$(SIGNOFF_TOP_JOBS)) ) & tops="$$tops $$!"; \
+	for pair in "atsugi_fmc atsugi_fmc_revb" "atsugi_fmc_1200 atsugi_fmc_revb_1200"; do \
+		tops=""; \
+		for level in $$pair; do \
+			( $(call signoff_level,$${level},$(SIGNOFF_TOP_JOBS)) ) & tops="$$tops $$!"; \
+		done; \
+		for top in $$tops; do wait $$top || status=1; done; \
 	done; \
-	for top in $$tops; do wait $$top || status=1; done; \
 	$(call own_checks,$(SIGNOFF_CHECKS)) > $(CHECKS_DIR)/signoff_checks.txt; \
 	cat $(CHECKS_DIR)/signoff_levels.txt $(CHECKS_DIR)/signoff_checks.txt; \
 	test $$(grep -c ": pass$$" $(CHECKS_DIR)/signoff_checks.txt) -eq $(words $(SIGNOFF_CHECKS)) \

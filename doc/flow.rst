@@ -622,8 +622,9 @@ Sign-off run
 
 ``make signoff`` rebuilds the six levels of both grades to GDS, one make at a time (1.x's first,
 since the grade takes its pins from 1.x's floorplans), and then runs the ``signoff`` command
-whole on each level: both slices side by side at 7 jobs each, then the four tops side by side
-at 4 jobs each. The project's own checks follow: scan shift on every chain of both 1.x levels,
+whole on each level: both slices side by side at 7 jobs each, then the tops two at a time at 7
+jobs each, 1.x's revisions first and the grade's after them (with all four side by side, one run
+was ended by the kernel for want of memory). The project's own checks follow: scan shift on every chain of both 1.x levels,
 four-state outputs after reset, the resets from a random start, flat timing of both 1.x
 revisions in both modes, the floorplan and SLVT rules on the final layouts of both revisions,
 the rate-loop bound, the pin comparison of the two revisions and the slice tests, and then the
