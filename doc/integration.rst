@@ -51,7 +51,7 @@ Clock at the ports
 
 The port budgets count from the mean clock arrival at the block's registers, so the SoC sees
 the block as a register clocked at that arrival. The figures below are those of sign-off run
-r8 (release 1.1).
+r13 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -60,19 +60,19 @@ r8 (release 1.1).
      - Revision A
      - Revision B
    * - Mean ``clk`` insertion delay at SS, TT, FF
-     - 449, 312, 235 ps
-     - 390, 274, 209 ps
+     - 420, 293, 222 ps
+     - 436, 305, 231 ps
    * - Mean ``reg_clk`` insertion delay at SS
-     - 496 ps
-     - 452 ps
+     - 473 ps
+     - 470 ps
    * - Clock skew at SS
-     - 47.9 ps
-     - 42.4 ps
+     - 39.0 ps
+     - 42.7 ps
    * - Port registers from the mean arrival, worst corner
-     - 25.7 ps
-     - 24.3 ps
+     - 21.8 ps
+     - 23.2 ps
    * - ``reg_clk`` delay buffers at its root
-     - 10
+     - 9
      - 9
 
 .. list-table:: Port budgets
@@ -107,18 +107,22 @@ Reference registers of the delivered SDC
 
 The SDC files in ``build/handoff/`` give every port delay as a number, counted from the clock
 at one named register clock pin (``set_input_delay -clock clk -reference_pin [get_pins {...}]``).
-That register is the one whose clock arrival lies nearest the mean arrival of its clock at the
-block's registers. It is chosen once for SS, TT and FF together, as the register with the
-smallest largest gap over the three corners, because one file serves every corner. Arrivals are
-taken midway between the early and the late arrival, and memories, clock gates and dividers
-are left out of the registers, as in the sign-off port budgets. The files also set every clock propagated, since
-the netlist holds the clock trees, and they read with the delivered netlist, SPEF, Liberty and
-the kit's and memories' Liberty alone. Both modes of a level name the same pins.
+Sign-off times one corner a session and counts the budgets from the register nearest the mean
+arrival of its clock at that corner, midway between early and late arrival, with memories,
+clock gates and dividers left out; at SS, TT and FF these are three different registers. One
+file serves every corner, so ``make handoff`` names, for each clock and mode, the register whose
+early and late arrivals come nearest to those of sign-off's three registers at their corners:
+the sign-off port helper is run in one OpenROAD session a corner on the run's parasitics, and
+the register is picked from the arrivals that those sessions report. The files also set every
+clock propagated, since the netlist holds the clock trees, and they read with the delivered
+netlist, SPEF, Liberty and the kit's and memories' Liberty alone.
 
-The figures are those of ``make handoff`` on the layouts and sign-off runs of r8. Each hand-off
-folder holds its own figures in ``CELL_clock_arrival.rpt``.
+The figures are those of ``make handoff`` on the layouts and sign-off runs of release 1.3 (run
+r13). Each hand-off folder holds its own figures in ``CELL_clock_arrival.rpt``; there the mean
+is taken at the registers in the layout tool's timer, which reads some tenths of a picosecond
+otherwise than sign-off's.
 
-.. list-table:: Clock arrival in ps, mean at the registers and at the reference pin (r8)
+.. list-table:: Clock arrival in ps, mean at the registers and at the reference pin, ``func`` (r13)
    :header-rows: 1
 
    * - Level
@@ -128,56 +132,53 @@ folder holds its own figures in ``CELL_clock_arrival.rpt``.
      - FF, mean and pin
    * - ``fmc_slice``
      - ``clk``
-     - 219.37, 219.42
-     - 152.55, 152.57
-     - 115.62, 115.67
+     - 216.92, 216.92
+     - 151.35, 151.27
+     - 115.33, 115.32
    * - Revision A
      - ``clk``
-     - 448.87, 449.21
-     - 311.67, 311.35
-     - 234.79, 234.64
+     - 419.86, 419.54
+     - 292.99, 292.85
+     - 222.06, 221.97
    * - Revision A
      - ``reg_clk``
-     - 495.61, 495.65
-     - 344.32, 344.30
-     - 259.02, 258.98
+     - 473.29, 473.30
+     - 328.71, 328.47
+     - 247.20, 246.83
    * - Revision B
      - ``clk``
-     - 390.71, 390.48
-     - 273.52, 273.65
-     - 209.06, 209.13
+     - 436.49, 436.48
+     - 305.00, 304.40
+     - 231.04, 230.85
    * - Revision B
      - ``reg_clk``
-     - 452.15, 452.17
-     - 313.69, 313.67
-     - 235.54, 235.50
+     - 470.02, 470.03
+     - 326.38, 326.38
+     - 245.32, 245.33
 
-.. list-table:: Reference pins (r8)
+.. list-table:: Reference pins of ``func`` (r13)
    :header-rows: 1
 
    * - Level
      - ``clk``
      - ``reg_clk``
    * - ``fmc_slice``
-     - ``g_group[1].g_built.u_mix_group.g_entry[8].entry_value[32]$_DFF_P_/CLK``
+     - ``u_corner_turn.hold_row[50]$_DFF_P_/CLK``
      -
    * - Revision A
-     - ``g_drain[3].u_drain.stage_data[2]$_DFF_P_/CLK``
-     - ``u_reg_port.hold_address[8]$_DFFE_PP_/CLK``
+     - ``u_reg_core.cfg_data[21]$_DFF_P_/CLK``
+     - ``u_reg_port.hold_address[2]$_DFFE_PP_/CLK``
    * - Revision B
-     - ``u_merge.beat_store[3][4]$_DFFE_PP_/CLK``
-     - ``u_reg_port.hold_address[9]$_DFFE_PP_/CLK``
+     - ``u_reg_core.g_weight[10].row[16]$_SDFF_PP0_/CLK``
+     - ``u_reg_port.hold_wdata[14]$_DFFE_PP_/CLK``
 
-The pin lies within 0.4 ps of the mean at every corner. Sign-off times each corner alone and
-takes the register nearest the mean at that corner, which can be another one. A port path then
-differs by more than the gap in arrival, because the clock reconvergence credit depends on the
-clock path that the reference register shares with the register at the port. Run h1 read
-the flow's SDC with its helper at SS and at FF alone, on the same delivered views, and compared
-the worst slacks with those of the delivered SDC. They differed by up to 2.3 ps in ``func``
-(revision B, setup and hold at SS) and by 7.1 ps in ``shift`` (slice, setup at SS, where the
-credit was 8.7 ps against 16.6 ps, on a slack of 5.7 ns). TT was not compared. In r8 the
-read-back of the delivered ``func`` SDC at SS gave setup slacks of 29.35, 2.01 and 14.10 ps for
-the slice and revisions A and B, against sign-off's 29.48, 2.64 and 12.97 ps.
+In ``shift`` the sign-off registers differ, and so do the pins (for ``clk``: the slice
+``u_packer.draining``, revision A ``u_merge.beat_store[1][91]``, revision B
+``u_merge.read_count[0]``), which lie up to 1.86 ps from the mean in a mode whose budgets are
+4.0 ns. In r13 the read-back of the delivered ``func`` SDC at SS gave setup slacks of 49.94,
+18.84 and 21.86 ps for the slice and revisions A and B, against sign-off's 55.07, 18.42 and
+20.64 ps, and hold at FF of 4.70, 7.47 and 7.39 ps against 4.68, 7.50 and 7.37 ps. The slice's
+setup reads 5.1 ps lower in the read-back than at sign-off; the cause was not looked into.
 
 Power
 -----
@@ -509,14 +510,17 @@ Status
 
 Releases are named by commit, since the repository holds no release tag. Release 1.0 is
 ``bb6c246`` (run r6) and release 1.1 is ``d81823d`` (run r8). Release 1.2, ``a988208`` (run
-r10), is metal revision 1 of both revisions of release 1.1, and it is the release that is
-handed over: the slice, both revisions and both metal revision 1 levels each pass a whole
-sign-off run in r10, ``make signoff`` on a clean checkout of that commit, and the project's own
-checks pass, flat timing across the hierarchy included (revision A setup +2.4 ps at SS and hold
-+4.6 ps at FF, revision B +12.8 ps and +4.6 ps, in metal revision 1). Each level's drop stays
-within its share of the 2.5% (slice 0.41%, top 1.53% in revision A and 1.52% in revision B).
-``signoff run --release`` then passed on both metal revision 1 levels on that checkout.
+r10), was metal revision 1 of both revisions of release 1.1; its AXI master holds write data
+until the address handshake, which hangs against a slave that waits for ``m_axi_wvalid``.
 
-The layouts built from this tree carry the RTL fixes of ``1b5d28b`` on release 1.2's register
-map, with release 1.1's pins and outlines, and are no release yet. The run record
-``runs/r12_fix_layouts.rst`` gives their state, and the README their figures.
+Release 1.3, ``6254d57`` (runs r13 and g13), is the release that is handed over. Its layouts
+carry the RTL fixes of ``1b5d28b`` on release 1.2's register map, with release 1.1's pins and
+outlines, in both grades. ``make signoff`` on a clean checkout of that commit gave SIGNOFF PASS
+at the 1.0667 GHz slice and both of its revisions and at the grade's slice and revision A; the
+kernel ended the run of the grade's revision B for want of memory, and that run, repeated alone
+with the same command on the same checkout, gave SIGNOFF PASS. The project's own checks of both
+grades pass, flat timing across the hierarchy included (1.x revision A setup +18.42 ps at SS
+and hold +4.68 ps at FF, revision B +20.64 ps and +4.67 ps; the grade's revision A +6.07 ps and +4.25 ps, revision B +3.38 ps and +3.23 ps). Each
+level's drop stays within its share of the 2.5% (1.x: slice 0.41%, tops 1.53% and 1.54%).
+``make handoff`` then wrote the views of the 1.0667 GHz slice and both revisions (see Hand-off
+views). ``signoff run --release`` was not run. The record is ``runs/r13_release.rst``.

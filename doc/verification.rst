@@ -332,7 +332,8 @@ survivor, and the slice figures below.
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
 
-On the RTL of 1b5d28b, whose slice and AXI master changed, the draw changed too. Run r12 gave
+On the RTL of 1b5d28b, whose slice and AXI master changed, the draw changed too. Run r13, the
+sign-off run of release 1.3 with the twelve runs of the locked bench, gave
 27 of 30 and 19 of 20 at ``atsugi_fmc``, with one mutant set aside by the check (the index
 memory's enable stuck high), and 29 of 30 and 18 of 20 at ``fmc_slice``. The top's survivors are
 its mutants 1, 5 and 17 and control mutant 97. Mutant 1 drops the pipeline and rate-loop terms

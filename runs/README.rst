@@ -591,3 +591,63 @@ hold is not judged before the clock tree. Area is standard-cell area without mac
      - 0
      - see record
      - ``r12_fix_layouts.rst``
+   * - r13
+     - ``fmc_slice``
+     - release 1.3, make signoff on a clean checkout; whole sign-off run, SIGNOFF PASS
+     - +55.1
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 4,142.8
+     - ``r13_release.rst``
+   * - r13
+     - ``atsugi_fmc``
+     - release 1.3, hold stage on sign-off's extraction; whole sign-off run, SIGNOFF PASS
+     - +18.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r13_release.rst``
+   * - r13
+     - ``atsugi_fmc_revb``
+     - release 1.3; whole sign-off run, SIGNOFF PASS
+     - +20.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r13_release.rst``
+   * - g13
+     - ``fmc_slice_1200``
+     - release 1.3; whole sign-off run, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 4,126.1
+     - ``r13_release.rst``
+   * - g13
+     - ``atsugi_fmc_1200``
+     - release 1.3, hold stage on sign-off's extraction; whole sign-off run, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r13_release.rst``
+   * - g13
+     - ``atsugi_fmc_revb_1200``
+     - release 1.3; whole sign-off run repeated alone after the kernel ended the first, SIGNOFF PASS
+     - +3.4
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - see record
+     - ``r13_release.rst``

@@ -1,7 +1,8 @@
 Releases
 ========
 
-Releases 1.0 to 1.2 are timed at 1.0667 GHz (``clk`` 0.9375 ns). The repository holds no
+Releases 1.0 to 1.2 are timed at 1.0667 GHz (``clk`` 0.9375 ns); release 1.3 has the 1.2 GHz
+grade beside it. The repository holds no
 release tag, so a release is named by its commit. Run names refer to the records in this folder.
 
 .. list-table::
@@ -27,6 +28,12 @@ release tag, so a release is named by its commit. Run names refer to the records
      - ``atsugi_fmc_m1``, ``atsugi_fmc_revb_m1``, with 1.1's three levels unchanged
      - r10
      - ``r10_release.rst``
+   * - 1.3
+     - ``6254d57``
+     - ``fmc_slice``, ``atsugi_fmc``, ``atsugi_fmc_revb``, ``fmc_slice_1200``,
+       ``atsugi_fmc_1200``, ``atsugi_fmc_revb_1200``
+     - r13, g13
+     - ``r13_release.rst``
 
 RTL after the freeze
 --------------------
@@ -198,7 +205,18 @@ slave that holds ``m_axi_awready`` until it sees ``m_axi_wvalid`` hung the block
 one-group slice dropped channels 4 to 7. Every level of both grades was laid out again with both
 tops on release 1.2's register block and release 1.1's pins, and the metal-only ECO left the
 build (it runs at ``983ef13``). Runs r12 and g12 signed the new layouts off
-(``r12_fix_layouts.rst``). They are no release yet.
+(``r12_fix_layouts.rst``); the grade's tops then missed by 1.1 and 16.4 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 is ``6254d57``. The flow extracts the routed stages as sign-off does and counts the
+port budgets from the register that matches sign-off's at every corner, and the locked
+testbench ends ``backpressure`` with the slave that waits for ``m_axi_wvalid`` (twelve runs).
+``make signoff`` on a clean checkout of that commit signed off all six levels of both grades
+(one run repeated alone after the kernel ended it for want of memory), the own checks of both
+grades pass, and ``make handoff`` wrote the views of the 1.0667 GHz slice and both revisions
+(``r13_release.rst``).
 
 Open after release 1.2
 ----------------------
