@@ -120,7 +120,8 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a clean clone of ``6254d57``: 19 of 19 parts, exit 0 in
-632 s, beside the layout stages of this run.
+632 s, beside the layout stages of this run. On a clean clone of ``2024046``, with this record
+and the notes, alone: 19 of 19 parts, exit 0 in 572 s.
 
 Not run
 -------
